@@ -47,3 +47,8 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_ii1_iters_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 46% starting utilization, 2:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 31389.6                       # die 249.48 x 125.82 um
