@@ -20,6 +20,7 @@ SUPPLY_LAYERS   = ["M8", "M9"]
 BANK            = "fakeram_256x64"
 REORDER         = "fakeregfile_64x64"
 NORTH_PORTS     = ("clk", "rst_n", "scan_en", "scan_in", "scan_out")
+CHAIN_END_REACH = 50.0                # the outer scan pins lie 42 um from their nearest free flop
 HANDSHAKES      = ["s_axis_tvalid", "s_axis_tready", "s_axis_tlast", "s_axis_tdest",
                    "m_axis_tvalid", "m_axis_tready", "m_axis_tlast", "m_axis_tdest"]
 
@@ -229,7 +230,68 @@ class Check:
         self.notes.append(f"{flops} scan flops, {stitched} with SI driven; "
                           f"{gates} clock gates, every SE from scan_en")
 
-    def run(self):
+    # ---------------------------------------------------------------- chain ends
+
+    def through_buffers(self, net, forward):
+        """The flop pin that net reaches through buffers: SI ahead, QN behind."""
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if forward and iterm.isInputSignal():
+                if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                    return inst
+                if master.startswith(("BUF", "HB")):
+                    found = self.through_buffers(inst.findITerm("Y").getNet(), forward)
+                    if found is not None:
+                        return found
+            if not forward and iterm.isOutputSignal():
+                if master.startswith("SDFH"):
+                    return inst
+                if master.startswith(("BUF", "HB")):
+                    return self.through_buffers(inst.findITerm("A").getNet(), forward)
+        return None
+
+    def gate_above(self, inst):
+        """The clock gate on the way from inst's clock pin to clk, if any."""
+        net = inst.findITerm("CLK").getNet()
+        while net is not None and not net.getBTerms():
+            driver = next((i.getInst() for i in net.getITerms() if i.isOutputSignal()), None)
+            if driver is None:
+                return "an undriven clock net"
+            if driver.getMaster().getName().startswith("ICG"):
+                return driver.getName()
+            net = driver.findITerm("A").getNet()
+        return None
+
+    def chain_ends(self, required):
+        stitched = 0
+        for chain in range(16):
+            for port, forward, end in ((f"scan_in[{chain}]", True, "starts"),
+                                       (f"scan_out[{chain}]", False, "ends")):
+                bterm = self.block.findBTerm(port)
+                flop = self.through_buffers(bterm.getNet(), forward) if bterm.getNet() else None
+                if flop is None:
+                    continue
+                stitched += 1
+                name = flop.getName()
+                gate = self.gate_above(flop)
+                self.expect(gate is None, f"chain {chain} {end} on {name}, under {gate}")
+                self.expect(not name.startswith("reset_tree/"),
+                            f"chain {chain} {end} on {name}, a reset tree stage")
+                pin_x, pin_y = self.pin_place(bterm)
+                x, y = flop.getLocation()
+                distance = self.um(abs(x - pin_x) + abs(y - pin_y))
+                self.expect(distance <= CHAIN_END_REACH,
+                            f"chain {chain} {end} on {name}, {distance:.1f} um from {port}")
+        if required:
+            self.expect(stitched == 32, f"{stitched} of 32 chain ends reach a scan flop")
+        if stitched:
+            self.notes.append(f"{stitched} chain ends judged: free-running, no reset stage, "
+                              f"within {CHAIN_END_REACH:.0f} um of the scan pin")
+        else:
+            self.notes.append("no chain is stitched yet, so chain ends are not judged")
+
+    def run(self, chains_required):
         self.outline()
         self.banks()
         self.reorders()
@@ -237,6 +299,7 @@ class Check:
         self.pins()
         self.layers()
         self.scan()
+        self.chain_ends(chains_required)
         for note in self.notes:
             print(f"note: {note}")
         for failure in self.failures[:40]:
@@ -248,11 +311,12 @@ class Check:
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        print("usage: openroad -python scripts/check_floorplan.py DATABASE.odb")
+    arguments = [a for a in sys.argv[1:] if a != "--chains"]
+    if len(arguments) != 1:
+        print("usage: openroad -python scripts/check_floorplan.py [--chains] DATABASE.odb")
         status = 2
     else:
-        status = Check(sys.argv[1]).run()
+        status = Check(arguments[0]).run("--chains" in sys.argv[1:])
     # openroad -python turns any SystemExit into status 1, so exit directly.
     sys.stdout.flush()
     os._exit(status)

@@ -21,20 +21,69 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 1 $flops]
 
-# Sixteen vertical strips of equal count, west to east. Each chain runs
-# south down the west half of its strip and back north up the east half,
-# so that both of its ends lie near the scan pins on the north edge.
+# The ends of a chain are timed against the scan ports, so sign-off holds
+# their clock arrival near the mean of the port registers. Each scan pin
+# therefore takes the nearest flop that is clocked straight from clk: never
+# one under a unit clock gate, and never a stage of the reset tree, whose
+# first stage is the rst_n input register. The pins sit at the middle of
+# the north edge, so a chain's link between its end flop and its strip is
+# long, where the port's wire was before.
+set clk_net [[$block findBTerm clk] getNet]
+set free {}
+foreach entry $flops {
+    set inst [lindex $entry 0]
+    if {[[$inst findITerm CLK] getNet] eq $clk_net && ![string match reset_tree/* [$inst getName]]} {
+        lappend free $entry
+    }
+}
+
+set pins {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set box [[$block findBTerm $port] getBBox]
+        lappend pins [list $port [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set ends [dict create]
+set taken [dict create]
+foreach pin [lsort -integer -index 1 $pins] {
+    lassign $pin port pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach entry $free {
+        lassign $entry inst x y
+        if {[dict exists $taken $inst]} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $entry
+            set best_distance $distance
+        }
+    }
+    dict set ends $port $best
+    dict set taken [lindex $best 0] 1
+}
+
+# Sixteen vertical strips of equal count, west to east, of the other flops.
+# Each chain runs south down the west half of its strip and back north up
+# the east half.
+set body {}
+foreach entry $flops {
+    if {![dict exists $taken [lindex $entry 0]]} {
+        lappend body $entry
+    }
+}
 set chains     16
-set flop_count [llength $flops]
+set flop_count [llength $body]
 set orders     {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $flop_count / $chains}]
     set last  [expr {($chain + 1) * $flop_count / $chains - 1}]
-    set strip [lrange $flops $first $last]
+    set strip [lrange $body $first $last]
     set half  [expr {[llength $strip] / 2}]
     set down  [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
     set up    [lsort -integer -increasing -index 2 [lrange $strip $half end]]
-    lappend orders [concat $down $up]
+    lappend orders [concat [list [dict get $ends "scan_in\[$chain\]"]] $down $up \
+        [list [dict get $ends "scan_out\[$chain\]"]]]
 }
 
 # ---------------------------------------------------------------- release the ties
@@ -76,7 +125,7 @@ proc output_net {inst} {
 }
 
 set report [open $build/reports/3_3_scan.chains w]
-puts $report [format "%-6s %6s %10s %10s" chain flops wire_um first]
+puts $report [format "%-6s %6s %10s  %-50s %s" chain flops wire_um first last]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lindex $orders $chain]
 
@@ -109,8 +158,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     $out_term connect $previous
 
-    puts $report [format "%-6d %6d %10.1f %10s" $chain [llength $order] \
-        [expr {double($wire) / $dbu}] [[lindex $order 0 0] getName]]
+    puts $report [format "%-6d %6d %10.1f  %-50s %s" $chain [llength $order] \
+        [expr {double($wire) / $dbu}] [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
 }
 close $report
 puts [exec cat $build/reports/3_3_scan.chains]

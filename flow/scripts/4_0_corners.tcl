@@ -66,13 +66,32 @@ proc set_parasitic_rc {} {
 # the repair alone, because it is static in both modes. Left timed, it got a
 # hold buffer ahead of its port buffer. Without the slew margin, 74 pins
 # were over the 320 ps limit once the routed layout was extracted.
-proc repair_setup_and_hold {setup_margin hold_margin} {
+#
+# A shift path joins two flops whose clocks the scan order keeps within 2 ps
+# of each other, so the routed wires move its hold slack little. Those paths
+# are repaired to shift_margin, the others to hold_margin: with 15 ps on
+# every path, a thousand shift paths that met hold by 5 to 15 ps before the
+# repair got a buffer each. The SI pins are cut from the second repair alone.
+proc repair_setup_and_hold {setup_margin hold_margin {shift_margin ""}} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
 
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+    if {$shift_margin eq ""} {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+    } else {
+        set scan_inputs {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend scan_inputs [get_pins [string map {\\ {}} "[$inst getName]/SI"]]
+            }
+        }
+        repair_timing -hold -hold_margin $shift_margin -max_buffer_percent 10 -verbose
+        set_false_path -hold -to $scan_inputs
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
+        unset_path_exceptions -hold -to $scan_inputs
+    }
 
     unset_path_exceptions -from [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_en]

@@ -79,11 +79,87 @@ proc driver_of {net} {
 set leaves [ungated_leaves [[$block findBTerm clk] getNet]]
 puts "ungated leaf nets: [llength $leaves]"
 
-# Each macro clock pin gets a buffer of its own, driven from the net that
-# feeds the nearest leaf buffer, so that it sits at the leaves' level of the
-# tree. Hung on a leaf net directly (run 008), a macro loaded that leaf
-# past the slew limit and came after its flops, which cost hold at the
-# macro's write pins (-11.6 ps at FF in run 009).
+# ---------------------------------------------------------------- gated branches
+
+# The tree builder balances each unit clock gate's clock pin, not the flops
+# behind it, so a gate with a deep tree of its own clocks its flops up to
+# 20 ps after the free-running ones. A gate whose flops come more than
+# gate_late_ps after the mean of the free-running flops moves up the tree
+# by one buffer, where that brings them nearer the mean. One level is 31 to
+# 44 ps at SS, so a gate 20 ps late moves only if its level is under 40 ps.
+set gate_late_ps 10.0
+
+proc clock_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [get_property [get_pins [string map {\\ {}} $name]] arrival_max_rise]
+}
+
+proc branch_flops {net} {
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops [$inst findITerm CLK]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend flops {*}[branch_flops [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $flops
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [clock_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+set ::clock_tree_built 1
+read_constraints $sdc
+estimate_parasitics -placement
+
+set free_flops {}
+foreach net $leaves {
+    lappend free_flops {*}[branch_flops $net]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    set free_mean [mean_arrival $free_flops]
+    set moved 0
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set late [expr {[mean_arrival [branch_flops [[$gate findITerm GCLK] getNet]]] - $free_mean}]
+        set driver [driver_of [$clock_pin getNet]]
+        if {$late <= $gate_late_ps || $driver eq "NULL"} continue
+        set parent [[$driver findITerm A] getNet]
+        set gain [expr {[clock_arrival $clock_pin] - [clock_arrival [$driver findITerm A]]}]
+        if {[driver_of $parent] eq "NULL" || $gain >= 2.0 * $late} continue
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        incr moved
+        puts [format "gate %-40s %5.1f ps late, up past %s (%.1f ps)" [$gate getName] $late \
+            [$driver getName] $gain]
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# Each macro clock pin gets a buffer of its own, driven from the net two
+# levels above the nearest leaf buffer. Hung on a leaf net directly (run
+# 008), a macro loaded that leaf past the slew limit. One level above the
+# leaf (run 012), the macro clock still came some 38 ps after the flops
+# that write it, and 519 macro inputs missed the macro's 50 ps hold before
+# repair. Two levels above, 10 do, and the paths into and out of the macros
+# keep over 400 ps of setup slack.
+set macro_clock_levels 2
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
 foreach iterm $macro_pins {
@@ -101,6 +177,11 @@ foreach iterm $macro_pins {
         }
     }
     set parent [[[driver_of $best] findITerm A] getNet]
+    for {set level 1} {$level < $macro_clock_levels} {incr level} {
+        set driver [driver_of $parent]
+        if {$driver eq "NULL" || [driver_of [[$driver findITerm A] getNet]] eq "NULL"} break
+        set parent [[$driver findITerm A] getNet]
+    }
 
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$count]
     set net    [odb::dbNet_create $block clknet_macro_$count]
@@ -134,11 +215,19 @@ foreach corner {slow fast} {
     report_clock_latency -scenes $corner -digits 1 > $build/reports/4_1_tree.latency_$corner
 }
 
+# ---------------------------------------------------------------- scan order
+
+source flow/scripts/scan_order.tcl
+estimate_parasitics -placement
+
+source flow/scripts/hold_census.tcl
+hold_census 4_1_tree
+
 # ---------------------------------------------------------------- repair
 
 # Setup is repaired with a margin for the global route's wires, which cost
 # 19 ps between this stage and the global route in run 009.
-repair_setup_and_hold 30 15
+repair_setup_and_hold 30 15 5
 
 # ---------------------------------------------------------------- legalize
 

@@ -28,7 +28,7 @@ report_stage 5_1_routed
 # Extracted after detailed routing, setup came out 40 ps worse than this
 # estimate in run 009, and hold 4 ps worse, hence the margins.
 global_route -start_incremental
-repair_setup_and_hold 40 15
+repair_setup_and_hold 40 15 5
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $build/reports/5_1_groute_repair.congestion

@@ -11,12 +11,16 @@
 # one scan chain, under a slot's clock gate, came 47.4 ps after the mean.
 # Both are mended here on the extracted tree, before the timing repair:
 #
-# - a leaf whose slowest clock pin is over 55 ps at SS is split in two,
-#   the half of its sinks away from its buffer moving to a new buffer on
-#   the same parent net;
 # - registers on port paths whose clock arrives more than 25 ps after the
 #   mean move to a new buffer on the parent net of their leaf, which skips
-#   one leaf buffer and its wire.
+#   one leaf buffer and its wire;
+# - a leaf whose slowest clock pin is over 55 ps at SS is split in two,
+#   the half of its sinks away from its buffer moving to a new buffer on
+#   the same parent net.
+#
+# The taps come first: a split moves sinks off their leaf and shifts the
+# arrivals that the taps are chosen by, and in run 011 it hid the one late
+# port register that sign-off then found.
 #
 # Each new buffer is a BUFx12, as in the rest of the tree, placed at the
 # centre of its sinks and legalized with the other new cells.
@@ -78,56 +82,6 @@ proc tap_buffer {parent sinks kind} {
     }
     return $name
 }
-
-# ---------------------------------------------------------------- leaf nets
-
-# Leaves: nets driven by a tree buffer whose sinks include flops.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [clock_sinks $net] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves $net
-            break
-        }
-    }
-}
-
-# ---------------------------------------------------------------- slow leaves
-
-set split 0
-foreach net $leaves {
-    set sinks [clock_sinks $net]
-    set worst 0.0
-    foreach iterm $sinks {
-        set slew [get_property [sta_pin $iterm] slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-        }
-    }
-    if {$worst <= $eco_leaf_slew_ps} continue
-    set driver [net_driver $net]
-    set parent [[$driver findITerm A] getNet]
-    lassign [$driver getLocation] dx dy
-    # The sinks farthest from the buffer move.
-    set by_distance {}
-    foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
-    }
-    set by_distance [lsort -integer -decreasing -index 0 $by_distance]
-    set moved {}
-    foreach entry [lrange $by_distance 0 [expr {[llength $sinks] / 2 - 1}]] {
-        lappend moved [lindex $entry 1]
-    }
-    set name [tap_buffer $parent $moved slew]
-    puts [format "leaf %-40s %5.1f ps, %2d of %2d sinks to %s" [$net getName] $worst \
-        [llength $moved] [llength $sinks] $name]
-    incr split
-}
-puts "clock leaves split for slew: $split"
 
 # ---------------------------------------------------------------- port registers
 
@@ -222,3 +176,53 @@ dict for {leaf sinks} $late {
     puts [format "leaf %-40s %2d late port registers to %s" $leaf [llength $sinks] $name]
 }
 puts "clock taps for late port registers: [dict size $late]"
+
+# ---------------------------------------------------------------- leaf nets
+
+# Leaves: nets driven by a tree buffer whose sinks include flops.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [clock_sinks $net] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend leaves $net
+            break
+        }
+    }
+}
+
+# ---------------------------------------------------------------- slow leaves
+
+set split 0
+foreach net $leaves {
+    set sinks [clock_sinks $net]
+    set worst 0.0
+    foreach iterm $sinks {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    if {$worst <= $eco_leaf_slew_ps} continue
+    set driver [net_driver $net]
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] dx dy
+    # The sinks farthest from the buffer move.
+    set by_distance {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend by_distance [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm]
+    }
+    set by_distance [lsort -integer -decreasing -index 0 $by_distance]
+    set moved {}
+    foreach entry [lrange $by_distance 0 [expr {[llength $sinks] / 2 - 1}]] {
+        lappend moved [lindex $entry 1]
+    }
+    set name [tap_buffer $parent $moved slew]
+    puts [format "leaf %-40s %5.1f ps, %2d of %2d sinks to %s" [$net getName] $worst \
+        [llength $moved] [llength $sinks] $name]
+    incr split
+}
+puts "clock leaves split for slew: $split"
