@@ -26,5 +26,9 @@ lock-bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff_mutants
 
+.PHONY: coverage
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
+
 # ---------------------------------------------------------------- continuous integration
-check: model-test cases lock-bench mutants fourstate fourstate-fault place early floorplan-check floorplan-check-rejects
+check: model-test cases lock-bench mutants coverage fourstate fourstate-fault place early floorplan-check floorplan-check-rejects

@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_OUT  := build/signoff/procyon_tile
 
 .PHONY: scan cts groute route eco final gds routed-image signoff final-checks final-figures \
-        final-figures-rejects final-floorplan scan-flush scan-flush-broken
+        final-figures-rejects final-floorplan final-floorplan-rejects scan-flush scan-flush-broken
 
 # ---------------------------------------------------------------- stages
 
@@ -83,11 +83,22 @@ $(FINAL_BUILD)/6_final.gds: $(FINAL_BUILD)/6_final.odb $(FINAL_BUILD)/klayout.ly
 
 gds: $(FINAL_BUILD)/6_final.gds
 
-# The routed picture in the README, drawn from the GDS.
-routed-image: $(FINAL_BUILD)/6_final.gds scripts/layout_gds_image.py
+# Pictures drawn from the GDS. IMAGE_GDS points them at another run's GDS.
+IMAGE_GDS ?= $(FINAL_BUILD)/6_final.gds
+
+routed-image: $(IMAGE_GDS) scripts/layout_gds_image.py
 	mkdir -p doc/images
 	timeout 20m klayout -zz -r scripts/layout_gds_image.py \
 	    -rd gds=$< -rd image=doc/images/procyon_tile_routed.png
+
+# The README's overview: cells, macros, signal routing and pins, without the
+# supply. Tracing the supply takes about 2.5 GB.
+.PHONY: overview-image
+overview-image: $(IMAGE_GDS) scripts/layout_gds_image.py
+	mkdir -p doc/images
+	timeout 20m klayout -zz -r scripts/layout_gds_image.py -rd picture=overview \
+	    -rd gds=$< -rd image=doc/images/procyon_tile_overview.png \
+	    -rd lefs="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef"
 
 # ---------------------------------------------------------------- own checks
 
@@ -105,7 +116,16 @@ final-figures-rejects: $(FLOW_BUILD)/damaged_slvt.odb
 	grep -q "FAIL: SLVT share" $(FLOW_BUILD)/logs/check_final_damaged.log
 
 final-floorplan: $(FINAL_BUILD)/6_final.odb
-	timeout 10m openroad -python scripts/check_floorplan.py $< 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan_final.log
+	timeout 10m openroad -python scripts/check_floorplan.py --chains $< 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan_final.log
+
+# A copy whose chain 0 starts under a unit clock gate, which the check must
+# reject.
+$(FLOW_BUILD)/damaged_chain.odb: $(FINAL_BUILD)/6_final.odb flow/scripts/damage_chain.tcl
+	$(OPENROAD) flow/scripts/damage_chain.tcl 2>&1 | tee $(FLOW_BUILD)/logs/damage_chain.log
+
+final-floorplan-rejects: $(FLOW_BUILD)/damaged_chain.odb
+	! timeout 10m openroad -python scripts/check_floorplan.py --chains $< > $(FLOW_BUILD)/logs/check_floorplan_damaged_chain.log 2>&1
+	grep -q "chain 0 starts on .*, under g_slot" $(FLOW_BUILD)/logs/check_floorplan_damaged_chain.log
 
 scan-flush: $(FINAL_BUILD)/6_final.v
 	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $<
@@ -116,7 +136,7 @@ scan-flush-broken: $(FINAL_BUILD)/6_final.v
 	! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $< --damaged > build/scan/damaged.log 2>&1
 	grep -q "SCAN FAIL" build/scan/damaged.log
 
-final-checks: final-figures final-figures-rejects final-floorplan scan-flush scan-flush-broken
+final-checks: final-figures final-figures-rejects final-floorplan final-floorplan-rejects scan-flush scan-flush-broken
 
 # ---------------------------------------------------------------- sign-off
 

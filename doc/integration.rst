@@ -1,0 +1,396 @@
+.. ==========================================================================
+.. integration.rst
+.. Integration notes for the tile as a hard macro
+.. ==========================================================================
+
+=====================================
+Procyon-CGRA tile: integration notes
+=====================================
+
+The Procyon-CGRA tile is delivered to chip integration as a hard macro, and
+the SoC places 16 identical copies of it in its DSP fabric. Each copy is one
+flat ASAP7 block with its own clock tree, power grid and scan chains, signed
+off on its own against the port budgets of section 6.
+
+These notes are a draft. Their measured figures come from run 012, the
+signed-off build of commit 84c8c88, and every such figure stands in a table
+column marked with the run number (012), so that a later run can replace
+the column. The views of section 7 are provisional until ``make views`` has
+run.
+
+
+1 Macro
+=======
+
+1.1 Outline and orientation
+---------------------------
+
+The tile is a rectangle of 249.48 x 125.82 um (31,389.6 um²) with its origin
+at the lower-left corner. The core, which holds every cell, macro and
+internal wire, is inset by 1.08 um on each side and measures 247.32 x
+123.66 um. The outline was fixed at RTL freeze and does not change between
+runs.
+
+The tile is built in R0, with both streams on the south edge, facing the
+fabric router, and ``clk``, ``rst_n`` and the scan ports on the north edge.
+The east and west edges carry no pin. The tile can be mirrored or rotated by
+180 degrees, which keeps every pin and strap on a layer of its preferred
+direction but reverses the edge or the bit order that the router expects.
+It cannot be rotated by 90 degrees, since its pins on M5 and its supply
+straps on M8 and M9 would then run against the preferred direction of their
+layers.
+
+1.2 Signal pins
+---------------
+
+All 299 signal pins are on M5, each 0.024 um wide and reaching 0.432 um
+into the tile from the outline. The pins of the south edge stand 0.912 um
+apart (0.864 um at eight places), and those of the north edge 2.880 um
+apart (2.832 to 2.928 um). Every signal pin connects to a single buffer
+inside the tile (an input, hold or output buffer), and ``clk`` drives the
+two root buffers of the clock tree.
+
+The south edge holds the pins below, from west to east. Positions are pin
+centres in R0, in um from the west edge, and bit numbers rise from west to
+east within each group.
+
+=========================  ===  =====  ==========  ==========
+South pins                 Dir  Count  West (012)  East (012)
+=========================  ===  =====  ==========  ==========
+``s_axis_tdata[7:0]``      in   8      5.004       11.388
+``m_axis_tdata[7:0]``      out  8      12.300      18.636
+``s_axis_tdata[15:8]``     in   8      19.548      25.932
+``m_axis_tdata[15:8]``     out  8      26.844      33.228
+``s_axis_tdata[23:16]``    in   8      34.140      40.524
+``m_axis_tdata[23:16]``    out  8      41.436      47.820
+``s_axis_tdata[31:24]``    in   8      48.684      55.068
+``m_axis_tdata[31:24]``    out  8      55.980      62.364
+``s_axis_tdata[39:32]``    in   8      63.276      69.660
+``m_axis_tdata[39:32]``    out  8      70.572      76.956
+``s_axis_tdata[47:40]``    in   8      77.868      84.204
+``m_axis_tdata[47:40]``    out  8      85.116      91.500
+``s_axis_tdata[55:48]``    in   8      92.412      98.796
+``m_axis_tdata[55:48]``    out  8      99.708      106.092
+``s_axis_tdata[63:56]``    in   8      107.004     113.340
+``m_axis_tdata[63:56]``    out  8      114.252     120.636
+``s_axis_tvalid``          in   1      121.548
+``s_axis_tready``          out  1      122.460
+``s_axis_tlast``           in   1      123.372
+``s_axis_tdest``           in   1      124.284
+``m_axis_tvalid``          out  1      125.196
+``m_axis_tready``          in   1      126.108
+``m_axis_tlast``           out  1      127.020
+``m_axis_tdest``           out  1      127.932
+``s_axis_tdata[71:64]``    in   8      128.844     135.228
+``m_axis_tdata[71:64]``    out  8      136.140     142.476
+``s_axis_tdata[79:72]``    in   8      143.388     149.772
+``m_axis_tdata[79:72]``    out  8      150.684     157.068
+``s_axis_tdata[87:80]``    in   8      157.980     164.364
+``m_axis_tdata[87:80]``    out  8      165.276     171.612
+``s_axis_tdata[95:88]``    in   8      172.524     178.908
+``m_axis_tdata[95:88]``    out  8      179.820     186.204
+``s_axis_tdata[103:96]``   in   8      187.116     193.500
+``m_axis_tdata[103:96]``   out  8      194.412     200.796
+``s_axis_tdata[111:104]``  in   8      201.660     208.044
+``m_axis_tdata[111:104]``  out  8      208.956     215.340
+``s_axis_tdata[119:112]``  in   8      216.252     222.636
+``m_axis_tdata[119:112]``  out  8      223.548     229.932
+``s_axis_tdata[127:120]``  in   8      230.844     237.180
+``m_axis_tdata[127:120]``  out  8      238.092     244.476
+=========================  ===  =====  ==========  ==========
+
+The north edge holds the pins below, in the same form. Note that
+``scan_in`` runs from bit 15 at its west end down to bit 0, and
+``scan_out`` from bit 0 up to bit 15, so chain ``i`` enters and leaves at
+about the same distance from ``clk``.
+
+=========================  ===  =====  ==========  ==========
+North pins                 Dir  Count  West (012)  East (012)
+=========================  ===  =====  ==========  ==========
+``scan_in[15:0]``          in   16     75.804      118.956
+``rst_n``                  in   1      121.836
+``clk``                    in   1      124.764
+``scan_en``                in   1      127.596
+``scan_out[0:15]``         out  16     130.524     173.676
+=========================  ===  =====  ==========  ==========
+
+1.3 Routing over the tile and keep-out
+--------------------------------------
+
+Signal wires inside the tile use M2 to M7 over the whole core. Below the M8
+and M9 straps of section 2.1 the supply has rails on M1 and M2, straps on
+M5 and M6, and via stacks and short straps on M7. The top must route no signal over the tile. Over the outline it places
+only the part of its power grid that joins the tile's straps, and the Pad
+layer above M9, which the tile does not use.
+
+Within the 1.08 um margin between core and outline the tile has metal only
+along the north and south edges, where the pin wires on M2 to M7 come to
+within 0.14 um of the outline. The east and west margins are empty, and
+top-level cells and wires can abut those edges at the spacing rules of the
+kit alone. Along the north and south edges the top must keep its own metal
+on M2 to M7 at least one minimum spacing outside the outline, and leave the
+M5 track in front of each pin free for its connection.
+
+
+2 Supply
+========
+
+2.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` leave the tile as the straps of its top mesh, and every
+strap is a pin of its net. The straps are listed below, with their centres
+in R0.
+
+=====  =====  ==========  ======  =========  =============  =========  ===================
+Net    Layer  Direction   Straps  Width      First centre   Pitch      Span
+=====  =====  ==========  ======  =========  =============  =========  ===================
+VDD    M9     vertical    12      1.60 um    x = 8.28 um    21.60 um   y = 1.071 to 124.749
+VSS    M9     vertical    12      1.60 um    x = 5.08 um    21.60 um   y = 1.071 to 124.749
+VDD    M8     horizontal  6       1.60 um    y = 8.40 um    21.60 um   x = 1.08 to 248.40
+VSS    M8     horizontal  6       1.60 um    y = 3.00 um    21.60 um   x = 1.08 to 248.40
+=====  =====  ==========  ======  =========  =============  =========  ===================
+
+The top's grid joins the tile on M9. Each of the 24 M9 straps must be tied
+to the top's grid along its length, either by the top's own M9 straps
+continued across the tile at the same positions, or by vias from a grid
+above. Where the top continues its M9 straps, the tile is placed with its
+own straps on the top's 21.6 um grid. The M8 straps are pins as well, but
+the tile's IR analysis did not feed them, and a top that reaches the tile
+only on M8 leaves section 2.2 without a basis.
+
+2.2 Static IR drop
+------------------
+
+Sign-off analysed the static drop of the tile alone, at TT (0.70 V), with
+the power of every instance taken from the sustained workload run
+(``test=workload`` in ``func`` mode). The sources were ideal, each net held
+at its supply over the full area of its 12 M9 pin shapes. The drops found
+are given below.
+
+====  ===========================  =================================  =============  =========================
+Rail  Worst drop (012)             Place (012)                        Limit          Left for the top (012)
+====  ===========================  =================================  =============  =========================
+VDD   2.22% (15.5 mV)              east reorder macro, (147.0, 93.9)  3% (21.0 mV)   0.78% (5.5 mV)
+VSS   2.31% (16.1 mV)              east reorder macro, (147.0, 93.9)  3% (21.0 mV)   0.69% (4.9 mV)
+====  ===========================  =================================  =============  =========================
+
+The limit of 3% per rail (block implementation specification) covers the
+whole path from the supply of the SoC to the cells, and the drops of the
+levels add. The top must therefore hold the drop of its own grid, at the
+tile's M9 straps and with every tile drawing its current, to the last
+column.
+
+The analysis assumed the load below. Macro power is an estimate (section
+9).
+
+==================================  ======================  ==================================================
+Load                                Power (012)             Basis
+==================================  ======================  ==================================================
+Tile, TT, ``test=workload``         101.7 mW (145 mA)       power of every instance, sign-off ``power``
+Scratchpad bank macro, each of 8    7.0 mW                  Liberty 3.0 mW plus the specification's 4 mW
+Reorder macro, each of 2            7.9 mW                  Liberty 5.9 mW plus the specification's 2 mW
+All macros                          72.0 mW
+Clock network                       9.0 mW
+==================================  ======================  ==================================================
+
+
+3 Clock
+=======
+
+``clk`` enters at the centre of the north edge and drives a tree of 8,216
+clock pins: the 8,206 registers and the ten macros, with 15 clock gates on
+its branches. The insertion delays from the pin are given below. The mean
+arrival at the registers is the reference from which the port budgets of
+section 6 count.
+
+======  ===================  ========================  ================================
+Corner  Mean arrival (012)   Register range (012)      Port registers, from mean (012)
+======  ===================  ========================  ================================
+SS      264.1 ps             223.7 to 339.1 ps         45.2 ps at most
+TT      195.5 ps             163.8 to 253.0 ps         37.0 ps at most
+FF      157.1 ps             129.8 to 205.0 ps         31.7 ps at most
+======  ===================  ========================  ================================
+
+The top balances the tile as a single clock sink whose insertion delay is
+the mean arrival of each corner, against the router registers that
+exchange data with it. Skew left between the two comes out of the port
+budgets, which hold for the mean arrival only. The 309 registers on port
+paths lie within the spread of the last column and need no balancing of
+their own. The insertion delays were computed with ``BUFx2_ASAP7_75t_L``
+driving the pin, and a slower edge at the pin lengthens them.
+
+
+4 Reset
+=======
+
+``rst_n`` is synchronous to ``clk`` and active low. The tile contains no
+synchronizer, and the top must deliver ``rst_n`` synchronized to the clock
+of the tile. It is timed with the input budget of section 6. The pin is
+registered at once and reaches the units through two further register
+levels. ``rst_n`` must be held low for at least 4 cycles (block
+specification, section 3).
+
+Reset ends any loop, drain or packet, empties both stream FIFOs, and clears
+the configuration registers, the error flags and the loop count. The
+scratchpad keeps its contents, and the datapath registers have no reset. The behaviour at the
+stream ports during and after reset is given in the interface
+specification, section 8.
+
+
+5 Modes and scan
+================
+
+5.1 Modes
+---------
+
+The tile has the two modes below, set by case analysis on ``scan_en``.
+
+=========  ===========  =====================  ===================================
+Mode       clk period   ``scan_en`` (case)     Use
+=========  ===========  =====================  ===================================
+``func``   941 ps       0                      functional operation and capture
+``shift``  4.0 ns       1                      scan shift at 250 MHz
+=========  ===========  =====================  ===================================
+
+The two ``set_case_analysis`` commands on ``scan_en``, one in the SDC of
+each mode, are the only timing exceptions of the tile. Sign-off counted 2
+exceptions and no excepted endpoint in run 012. No path is false or
+multicycle, and the top needs no exception inside the tile beyond its own
+mode settings. In ``shift`` mode ``scan_en`` also
+opens every clock gate through its test enable.
+
+5.2 Scan chains
+---------------
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops are
+SDFH cells with only a QN output, and every flop inverts its scan data. A
+chain of 513 flops returns the complement of the pattern shifted in, and a
+chain of 512 returns it unchanged. The flops are ordered by placement, and
+the order changes with every build. Test patterns must therefore be
+generated from the delivered netlist. The chain lengths are given below.
+
+=====  =================  ==================  ===========
+Chain  Input              Output              Flops (012)
+=====  =================  ==================  ===========
+0      ``scan_in[0]``     ``scan_out[0]``     512
+1      ``scan_in[1]``     ``scan_out[1]``     513
+2      ``scan_in[2]``     ``scan_out[2]``     513
+3      ``scan_in[3]``     ``scan_out[3]``     513
+4      ``scan_in[4]``     ``scan_out[4]``     513
+5      ``scan_in[5]``     ``scan_out[5]``     513
+6      ``scan_in[6]``     ``scan_out[6]``     513
+7      ``scan_in[7]``     ``scan_out[7]``     513
+8      ``scan_in[8]``     ``scan_out[8]``     512
+9      ``scan_in[9]``     ``scan_out[9]``     513
+10     ``scan_in[10]``    ``scan_out[10]``    513
+11     ``scan_in[11]``    ``scan_out[11]``    513
+12     ``scan_in[12]``    ``scan_out[12]``    513
+13     ``scan_in[13]``    ``scan_out[13]``    513
+14     ``scan_in[14]``    ``scan_out[14]``    513
+15     ``scan_in[15]``    ``scan_out[15]``    513
+=====  =================  ==================  ===========
+
+
+6 Port budgets
+==============
+
+The tile was signed off against the port budgets below, which the fabric
+router sets (block implementation specification). Every delay counts from
+the mean clock arrival at the tile's registers (section 3), with
+``BUFx2_ASAP7_75t_L`` as the outside driver and 8 fF as the outside load on
+every port.
+
+=======  ============================================  ================  =================
+Mode     Ports                                         Input max / min   Output max / min
+=======  ============================================  ================  =================
+func     ``s_axis_tdata``, ``s_axis_tvalid``,          375 / 0 ps
+         ``s_axis_tlast``, ``s_axis_tdest``,
+         ``m_axis_tready``
+func     ``m_axis_tdata``, ``m_axis_tvalid``,                            425 / 0 ps
+         ``m_axis_tlast``, ``m_axis_tdest``,
+         ``s_axis_tready``
+func     ``rst_n``, ``scan_en``, ``scan_in``           375 / 0 ps
+func     ``scan_out``                                                    425 / 0 ps
+shift    every input but ``clk``                       1.6 / 0 ns
+shift    every output                                                    1.6 / 0 ns
+=======  ============================================  ================  =================
+
+In ``func`` mode the top's share is therefore 375 ps from the clock edge at
+its launching register to a tile input, and 425 ps from a tile output to the
+setup of its capturing register, each including its clock skew to the mean
+arrival. Hold was checked with outside delays of 0 ps, so data from the top
+must not change before the mean clock arrival at the tile.
+
+
+7 Views (provisional)
+=====================
+
+The views below are handed to integration. The table lists them as
+``make views`` is planned to write them. Its paths, corners and modes are
+provisional and are confirmed against the first run of that target.
+
+===============================  =========================================  ==============  ==============
+View                             File                                       Target          Corners, modes
+===============================  =========================================  ==============  ==============
+Layout                           ``build/final/6_final.gds``                ``make gds``
+Abstract                         ``build/views/lef/procyon_tile.lef``       ``make views``
+Timing model                     ``build/views/lib/procyon_tile_SS.lib``    ``make views``  SS
+Timing model                     ``build/views/lib/procyon_tile_TT.lib``    ``make views``  TT
+Timing model                     ``build/views/lib/procyon_tile_FF.lib``    ``make views``  FF
+Netlist with scan chains         in ``build/views/``, name to be confirmed  ``make views``
+Parasitics (SPEF)                in ``build/views/``, name to be confirmed  ``make views``  one RC set
+Hand-off constraints (SDC)       in ``build/views/``, one file per mode     ``make views``  func, shift
+===============================  =========================================  ==============  ==============
+
+The kit provides no GDS for ``fakeram_256x64`` and ``fakeregfile_64x64``,
+so the tile's GDS holds the ten macros as empty cells, and the top's merge
+must supply their layout. ASAP7 has a single set of RC rules, and one SPEF
+serves every corner.
+
+
+8 Model against flat timing
+===========================
+
+The timing models of section 7 are compared with the flat timing of the
+routed tile at its ports, in each mode and corner. The results are entered
+below from the views check.
+
+=======  ======  ======================  ============  =============  ================
+Mode     Corner  Paths                   Flat (ps)     Model (ps)     Difference (ps)
+=======  ======  ======================  ============  =============  ================
+func     SS      input to register
+func     SS      register to output
+func     TT      input to register
+func     TT      register to output
+func     FF      input to register
+func     FF      register to output
+shift    SS      input to register
+shift    SS      register to output
+shift    TT      input to register
+shift    TT      register to output
+shift    FF      input to register
+shift    FF      register to output
+=======  ======  ======================  ============  =============  ================
+
+
+9 Estimates
+===========
+
+The figures below rest on estimates and are to be read as such.
+
+================================  ==================================================  ==============================
+Figure                            Estimate                                            Affects
+================================  ==================================================  ==============================
+Timing through the ten macros     typical-only Liberty of both macros, derated by     macro paths in the tile, and
+                                  10% (0.90 early, 1.10 late) at every corner         the timing models of section 7
+Macro power                       Liberty power of the macros plus the                tile power, IR drop
+                                  specification's stated 4 mW a bank and 2 mW a
+                                  reorder macro
+Power of the cells                activity of a zero-delay simulation of              tile power, IR drop
+                                  ``test=workload``, without glitches
+================================  ==================================================  ==============================
+
+The DRC deck of sign-off judges 65 of the tile's 325 windows in a draw.
+Three draws on the layout of run 012 found no marker, and windows that no
+draw reached are not judged.

@@ -10,13 +10,17 @@ loaded words at their scheduled cycle, and an operand network feeds the Q15
 multiply-accumulate slots. `procyon_tile` is the only level (a flat macro),
 so flat timing across a hierarchy does not apply.
 
-![Routed tile](doc/images/procyon_tile_routed.png)
+![Tile layout](doc/images/procyon_tile_overview.png)
 
-Routed layout of run 012, drawn from its GDS by `make routed-image` (metal
-M2 to M9 only). The power grid's straps cross the whole die; the light
-rectangles under them are the ten macros: eight scratchpad banks in four
-pairs along the south, and the two reorder buffers either side of the
-operand network at the centre.
+Layout of run 012, drawn from the GDS of that run by `make overview-image`.
+Standard cells are grey and the ten macros dark grey: eight scratchpad
+banks in four pairs along the south, and the two reorder buffers either
+side of the operand network at the centre. Signal wires are coloured by
+layer (M2 light blue, M3 light green, M4 light orange, M5 red, M6 purple,
+M7 teal), and the black marks on the north and south edges are the signal
+pins. The supply rails, straps and the M8 and M9 mesh are left out.
+`make routed-image` draws all metal with the mesh
+(`doc/images/procyon_tile_routed.png`).
 
 ![Placed tile by unit](doc/images/procyon_tile_placement.png)
 
@@ -64,6 +68,7 @@ macros, and 28 ps of setup and 8 ps of hold uncertainty.
 | About 50,000 placed cells (NSLOTS 6 to 10) | 67,325 placed, 59,278 logic cells, 8,206 registers, NSLOTS = 6 | sign-off `placement`, `size` |
 | Scan: 16 chains balanced within one flop, flushed | 512 or 513 flops a chain; flush passes, a cut chain fails | own `make scan-flush` |
 | Load issue to operand register at most 8 cycles | 8 cycles by construction, bench-checked | `doc/specification.rst` section 4 |
+| Operand network: one cycle with no timing exception | one cycle into the 192 operand register bits in `func`, setup slack at least +310.7 ps at SS, hold +21.5 ps at FF; `exceptions` counted 2, the `set_case_analysis` on `scan_en` that sets each mode (0 in `func`, 1 in `shift`), and no path exception (0 excepted endpoints) | sign-off `exceptions`, `slack` |
 | Bench, coverage, mutants | 11 of 11 runs; lines 99.7%, branches 98.7%, no exclusion; mutants 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
 | Power (no limit) | 101.7 mW at TT on `test=workload` (macros 72.0 mW, clock 9.0 mW) | sign-off `power` |
 
@@ -155,4 +160,5 @@ KLayout, rumur for `make model`, and Python 3 with pytest.
 | `doc/design_review.rst` | review findings and the test or run covering each |
 | `doc/load_path_model.rst` | the load-path Murphi models and their findings |
 | `doc/verification.rst` | testbench runs, checks, results and surviving mutants |
+| `doc/integration.rst` | integration notes for the hard macro: outline, pins, supply, clock, reset, scan, port budgets and views (draft, figures of run 012) |
 | `runs/` | table of runs and a record of each run that decided something |
