@@ -31,4 +31,4 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
 
 # ---------------------------------------------------------------- continuous integration
-check: model-test cases lock-bench mutants coverage fourstate fourstate-fault place early floorplan-check floorplan-check-rejects
+check: model-test views-test cases lock-bench mutants coverage fourstate fourstate-fault place early floorplan-check floorplan-check-rejects

@@ -145,6 +145,14 @@ in Icarus (``make scan-flush``), and must reject a copy with one chain cut
 (``make scan-flush-broken``); they measure the SLVT share, the utilization,
 the clock insertion and skew, and hold the final database to the floorplan
 (south pin order, macro places, every SE from ``scan_en``), and must reject
-a copy with every cell swapped to SLVT. The results of the recorded run are
+a copy with every cell swapped to SLVT.
+
+The same floorplan check traces each chain from its ``scan_in`` port to its
+first flop and back from its ``scan_out`` port to its last flop, through
+buffers. Each of the 32 end flops must be clocked from ``clk`` through clock
+buffers alone (no unit clock gate on the way), must not be a stage of the
+reset tree, and must lie within 50 um of its scan pin. ``make
+final-floorplan-rejects`` gives chain 0 a first flop under slot 2's clock
+gate and expects the check to fail on it. The results of the recorded run are
 in the README and in ``runs/``. Timing through the macros rests on their
 typical-only Liberty views and is an estimate.

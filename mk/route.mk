@@ -136,7 +136,8 @@ scan-flush-broken: $(FINAL_BUILD)/6_final.v
 	! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $< --damaged > build/scan/damaged.log 2>&1
 	grep -q "SCAN FAIL" build/scan/damaged.log
 
-final-checks: final-figures final-figures-rejects final-floorplan final-floorplan-rejects scan-flush scan-flush-broken
+final-checks: final-figures final-figures-rejects final-floorplan final-floorplan-rejects scan-flush scan-flush-broken \
+              model-check model-check-rejects
 
 # ---------------------------------------------------------------- sign-off
 

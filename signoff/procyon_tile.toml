@@ -31,6 +31,15 @@ model = ["rtl/models/fakeram_256x64.v"]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# ---------------------------------------------------------------- hand-off views
+[[rebuilt]]
+committed = "lef/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "lib/*.lib"
+built     = "build/views/*.lib"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -1,0 +1,73 @@
+# ==========================================================================
+# check_sdc.tcl
+# Hand-off SDC read in OpenSTA on the hand-off netlist
+# ==========================================================================
+
+# Runs in sta, as a consumer of the views would: the netlist and parasitics
+# of the views folder, one corner each for SS, TT and FF. Any warning while
+# the SDC is read fails, and so does a slack that differs from the flow's
+# SDC on the database.
+
+source flow/scripts/views/libraries.tcl
+
+set mode  $::env(MODE)
+set views $::env(VIEWS_BUILD)
+
+define_corners ss tt ff
+foreach {scene kit} {ss SS tt TT ff FF} {
+    read_corner_libraries $kit $scene
+}
+read_verilog $views/procyon_tile.v
+link_design procyon_tile
+foreach scene {ss tt ff} {
+    read_spef -corner $scene $views/procyon_tile.spef
+}
+
+sta::redirect_string_begin
+read_sdc $views/procyon_tile_$mode.sdc
+set log [sta::redirect_string_end]
+puts -nonewline $log
+
+set failures {}
+foreach warning [regexp -all -inline -line {^(?:Warning|Error).*$} $log] {
+    lappend failures "reading procyon_tile_$mode.sdc: $warning"
+}
+
+set ports   0
+set differs {}
+set in [open $views/work/procyon_tile_$mode.slacks]
+while {[gets $in line] >= 0} {
+    lassign $line kind name flow_setup flow_hold
+    if {$kind eq "corner"} {
+        set setup [sta::worst_slack -corner $name -max]
+        set hold  [sta::worst_slack -corner $name -min]
+        puts [format "%s %-2s setup %8.2f ps (flow SDC %8.2f)  hold %7.2f ps (flow SDC %7.2f)" \
+            $mode $name $setup $flow_setup $hold $flow_hold]
+    } else {
+        set port  [get_ports $name]
+        set setup [get_property $port slack_max]
+        set hold  [get_property $port slack_min]
+        incr ports
+    }
+    # Only checks that the flow's SDC times are compared. Read from a
+    # netlist, sta gives the port held by case analysis (scan_en) the slack
+    # of paths that its constant has cut, though its worst slacks agree.
+    foreach {value flow} [list $setup $flow_setup $hold $flow_hold] {
+        if {![string is double -strict $flow] || abs($flow) > 1e6} continue
+        if {![string is double -strict $value] || abs($value - $flow) > 0.05} {
+            lappend differs "$name ($value against $flow)"
+        }
+    }
+}
+close $in
+if {[llength $differs]} {
+    lappend failures "[llength $differs] slacks differ from the flow's SDC, first at [lindex $differs 0]"
+}
+
+if {[llength $failures]} {
+    foreach failure $failures {
+        puts "VIEWS FAIL: $failure"
+    }
+    exit 1
+}
+puts "procyon_tile_$mode.sdc: read without warnings, worst slacks and $ports ports' slacks equal the flow's"

@@ -1,0 +1,109 @@
+# ==========================================================================
+# views.mk
+# Hand-off views of the tile and their model check
+# ==========================================================================
+
+# The views read a finished build, build/final by default. Another build is
+# named by VIEWS_SOURCE, not FINAL_BUILD, which would move the flow's own
+# final targets along with it.
+VIEWS_SOURCE  ?= $(FINAL_BUILD)
+VIEWS_BUILD   ?= build/views
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+MODEL_CORNERS := SS FF
+
+VIEWS_OPENROAD = timeout 20m openroad -no_init -exit -threads $(VIEWS_THREADS)
+VIEWS_STA      = timeout 20m sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+VIEWS_ENV      = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_BUILD=$(VIEWS_BUILD)
+VIEWS_WORK     = $(VIEWS_BUILD)/work
+
+VIEWS_INPUTS   = $(VIEWS_WORK)/source.inputs
+VIEWS_SLEWS    = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/driver_slews_$(corner).sdc)
+VIEWS_LIBS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/procyon_tile_$(corner).lib)
+VIEWS_SDCS     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/procyon_tile_$(mode).sdc)
+VIEWS_TCL      = flow/scripts/views/libraries.tcl
+
+.PHONY: views views-update views-test model-check model-check-rejects
+
+# Two sessions at a time keep the views under ten minutes and 4 GB. The
+# final build is made here, ahead of the inner make, so that a parallel
+# make signoff does not stream the GDS twice.
+views: $(addprefix $(VIEWS_SOURCE)/6_final.,odb spef gds)
+	$(MAKE) --no-print-directory -j2 $(VIEWS_BUILD)/procyon_tile.gds $(VIEWS_BUILD)/procyon_tile.spef \
+	    $(VIEWS_BUILD)/procyon_tile.lef $(VIEWS_LIBS) $(VIEWS_SDCS)
+
+# ---------------------------------------------------------------- source
+
+# Views follow the hash of the build they come from, so that a view made
+# from another VIEWS_SOURCE is never taken as up to date.
+$(VIEWS_INPUTS): $(addprefix $(VIEWS_SOURCE)/6_final.,odb spef gds) FORCE
+	$(hash_inputs)
+
+# ---------------------------------------------------------------- layout and parasitics
+
+$(VIEWS_BUILD)/procyon_tile.gds: $(VIEWS_INPUTS)
+	cp $(VIEWS_SOURCE)/6_final.gds $@
+
+# The platform has one set of extraction rules, so one SPEF serves SS, TT
+# and FF.
+$(VIEWS_BUILD)/procyon_tile.spef: $(VIEWS_INPUTS)
+	cp $(VIEWS_SOURCE)/6_final.spef $@
+
+# ---------------------------------------------------------------- abstract and netlist
+
+$(VIEWS_BUILD)/procyon_tile.lef $(VIEWS_BUILD)/procyon_tile.v &: $(VIEWS_INPUTS) flow/scripts/views/abstract.tcl
+	$(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views/abstract.tcl 2>&1 | tee $(VIEWS_WORK)/abstract.log \
+	    || { rm -f $(VIEWS_BUILD)/procyon_tile.lef $(VIEWS_BUILD)/procyon_tile.v; exit 1; }
+
+# ---------------------------------------------------------------- timing models
+
+$(VIEWS_SLEWS): $(VIEWS_WORK)/driver_slews_%.sdc: $(VIEWS_INPUTS) constraints/handoff/procyon_tile_model.sdc \
+        flow/scripts/views/driver_slews.tcl $(VIEWS_TCL)
+	CORNER=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views/driver_slews.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/driver_slews_$*.log || { rm -f $@; exit 1; }
+
+$(VIEWS_LIBS): $(VIEWS_BUILD)/procyon_tile_%.lib: $(VIEWS_WORK)/driver_slews_%.sdc $(VIEWS_INPUTS) \
+        constraints/handoff/procyon_tile_model.sdc flow/scripts/views/liberty.tcl $(VIEWS_TCL)
+	CORNER=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views/liberty.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/liberty_$*.log || { rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- constraints
+
+# Each mode's SDC is written from the flow's on the database, then read in
+# sta on the hand-off netlist and parasitics.
+$(VIEWS_SDCS): $(VIEWS_BUILD)/procyon_tile_%.sdc: constraints/procyon_tile_%.sdc $(VIEWS_INPUTS) \
+        $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile.spef \
+        flow/scripts/views/handoff_sdc.tcl flow/scripts/views/check_sdc.tcl $(VIEWS_TCL)
+	MODE=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views/handoff_sdc.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/handoff_sdc_$*.log || { rm -f $@; exit 1; }
+	MODE=$* $(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views/check_sdc.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/check_sdc_$*.log || { rm -f $@; exit 1; }
+
+# ---------------------------------------------------------------- committed copies
+
+# The LEF and Liberty are committed, and sign-off's rebuilt check compares
+# them with a fresh build.
+views-update: $(VIEWS_BUILD)/procyon_tile.lef $(VIEWS_LIBS)
+	mkdir -p lef lib
+	cp $(VIEWS_BUILD)/procyon_tile.lef lef/
+	cp $(VIEWS_LIBS) lib/
+
+signoff: views
+
+# ---------------------------------------------------------------- model check
+
+views-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/views
+
+model-check: $(VIEWS_BUILD)/procyon_tile.v $(foreach corner,$(MODEL_CORNERS),$(VIEWS_BUILD)/procyon_tile_$(corner).lib)
+	timeout 30m $(PYTHON) scripts/model_vs_flat.py --source $(VIEWS_SOURCE) --views $(VIEWS_BUILD) \
+	    --corners $(MODEL_CORNERS) --threads $(VIEWS_THREADS) --out $(VIEWS_BUILD)/model_vs_flat.txt
+
+# Passes only when the check rejects the SS model in the FF comparison, for
+# the optimistic hold it gives at the outputs.
+model-check-rejects: $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile_SS.lib
+	! timeout 30m $(PYTHON) scripts/model_vs_flat.py --source $(VIEWS_SOURCE) --views $(VIEWS_BUILD) \
+	    --corners FF --model FF=$(VIEWS_BUILD)/procyon_tile_SS.lib --threads $(VIEWS_THREADS) \
+	    --out $(VIEWS_BUILD)/model_vs_flat_rejects.txt > $(VIEWS_WORK)/model_check_rejects.log 2>&1
+	grep -q "^FAIL: FF hold .* optimistic by" $(VIEWS_BUILD)/model_vs_flat_rejects.txt

@@ -1,0 +1,93 @@
+# ==========================================================================
+# model_vs_flat.tcl
+# Port slacks of the flat tile or its model
+# ==========================================================================
+
+# SIDE=flat runs in openroad on the final database, SIDE=model in sta on a
+# one-instance top around the Liberty model. Both write the worst setup and
+# hold slack of every data port to OUT, in ps.
+
+source flow/scripts/views/libraries.tcl
+
+set side $::env(SIDE)
+set kit  $::env(CORNER)
+set out  $::env(OUT)
+
+proc write_port_slacks {file header} {
+    set names {}
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        lappend names [get_full_name $port]
+    }
+    set out [open $file w]
+    puts $out $header
+    foreach name [lsort $names] {
+        set port [get_ports $name]
+        set line [list $name [get_property $port direction]]
+        foreach check {slack_max slack_min} {
+            set slack [get_property $port $check]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                lappend line [format %.3f $slack]
+            } else {
+                lappend line -
+            }
+        }
+        puts $out [join $line " "]
+    }
+    close $out
+}
+
+read_corner_libraries $kit
+
+# ---------------------------------------------------------------- flat tile
+
+# Sign-off's own setting: one corner, the functional SDC, budgets from the
+# register nearest the mean clock arrival.
+if {$side eq "flat"} {
+    read_db   $::env(DATABASE)
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc constraints/procyon_tile_func.sdc
+
+    set reference [lindex [at_mean_arrival clk] 3]
+    set late  [get_property $reference arrival_max_rise]
+    set early [get_property $reference arrival_min_rise]
+    write_port_slacks $out [format "reference %s late %.3f early %.3f" [get_full_name $reference] $late $early]
+    exit
+}
+
+# ---------------------------------------------------------------- model top
+
+# The budgets of the specification count from the clock arrival at the
+# flat tile's reference register, which the model cannot show. Its late and
+# early arrival come from the flat run, so both sides start every path at
+# the same time.
+set in [open $::env(REFERENCE)]
+lassign [gets $in] - - - late - early
+close $in
+
+read_liberty $::env(MODEL)
+read_verilog $::env(WRAPPER)
+link_design  procyon_tile_top
+
+create_clock -name clk -period 941 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+set_case_analysis 0 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set inputs [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay  -clock clk -max [expr {375 + $late}] $inputs
+set_input_delay  -clock clk -min [expr {$early}]      $inputs
+set_output_delay -clock clk -max [expr {425 - $late}] [all_outputs]
+set_output_delay -clock clk -min [expr {-$early}]     [all_outputs]
+
+write_port_slacks $out [format "model %s late %.3f early %.3f" [file tail $::env(MODEL)] $late $early]

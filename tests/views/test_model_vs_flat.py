@@ -1,0 +1,139 @@
+# ==========================================================================
+# test_model_vs_flat.py
+# Unit tests of the model against flat timing check
+# ==========================================================================
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
+
+import model_vs_flat as check
+
+HEADER = """module procyon_tile (clk,
+    s_axis_tdata,
+    s_axis_tready,
+    scan_out);
+ input clk;
+ input [127:0] s_axis_tdata;
+ output s_axis_tready;
+ output [15:0] scan_out;
+
+ wire _000_;
+ BUFx2_ASAP7_75t_L input1 (.A(clk), .Y(_000_));
+endmodule
+"""
+
+
+def write(tmp_path, name, text):
+    path = tmp_path / name
+    path.write_text(text)
+    return str(path)
+
+
+def slacks(**ports):
+    return {name: ("input", setup, hold) for name, (setup, hold) in ports.items()}
+
+
+# --------------------------------------------------------------------------
+# One-instance top
+# --------------------------------------------------------------------------
+
+
+def test_ports_stop_at_the_first_line_after_the_declarations(tmp_path):
+    ports = check.netlist_ports(write(tmp_path, "tile.v", HEADER))
+    assert ports == [("input", "clk", None), ("input", "s_axis_tdata", (127, 0)),
+                     ("output", "s_axis_tready", None), ("output", "scan_out", (15, 0))]
+
+
+def test_wrapper_connects_every_port_by_name(tmp_path):
+    text = check.wrapper(check.netlist_ports(write(tmp_path, "tile.v", HEADER)))
+    assert "module procyon_tile_top (clk, s_axis_tdata, s_axis_tready, scan_out);" in text
+    assert "  input [127:0] s_axis_tdata;" in text
+    assert "  output [15:0] scan_out;" in text
+    assert ".s_axis_tdata(s_axis_tdata)" in text
+    assert text.count("procyon_tile tile (") == 1
+
+
+def test_netlist_without_ports_fails(tmp_path, capsys):
+    with pytest.raises(SystemExit):
+        check.netlist_ports(write(tmp_path, "empty.v", "module empty;\nendmodule\n"))
+    assert "MODEL CHECK FAIL" in capsys.readouterr().out
+
+
+# --------------------------------------------------------------------------
+# Slack files
+# --------------------------------------------------------------------------
+
+
+def test_slack_file_keeps_header_and_untimed_checks(tmp_path):
+    path = write(tmp_path, "flat.txt",
+                 "reference a/CLK late 282.700 early 245.500\n"
+                 "rst_n input 120.500 40.250\n"
+                 "scan_en input - -\n")
+    header, ports = check.read_slacks(path)
+    assert header[1] == "a/CLK" and float(header[3]) == 282.7
+    assert ports["rst_n"] == ("input", 120.5, 40.25)
+    assert ports["scan_en"] == ("input", None, None)
+
+
+# --------------------------------------------------------------------------
+# Comparison and verdict
+# --------------------------------------------------------------------------
+
+
+def test_difference_is_model_minus_flat():
+    rows, flat_only, model_only = check.compare(slacks(a=(100.0, 50.0)), slacks(a=(102.0, 47.0)))
+    assert rows == [("a", "input", "setup", 100.0, 102.0, 2.0), ("a", "input", "hold", 50.0, 47.0, -3.0)]
+    assert flat_only == [] and model_only == []
+
+
+def test_checks_timed_on_one_side_only_are_listed():
+    rows, flat_only, model_only = check.compare(slacks(a=(100.0, None), b=(None, None)),
+                                                slacks(a=(100.0, 20.0), c=(5.0, 6.0)))
+    assert [row[:3] for row in rows] == [("a", "input", "setup")]
+    assert flat_only == []
+    assert model_only == ["a hold", "c setup", "c hold"]
+
+
+def test_within_the_limits_passes():
+    rows = [("a", "input", "setup", 100.0, 100.0 + check.OPTIMISTIC_PS, check.OPTIMISTIC_PS),
+            ("b", "output", "hold", 50.0, 50.0 - check.PESSIMISTIC_PS, -check.PESSIMISTIC_PS)]
+    assert check.judge("SS", rows, []) == []
+
+
+def test_optimistic_model_fails():
+    difference = check.OPTIMISTIC_PS + 0.1
+    failures = check.judge("FF", [("m_axis_tvalid", "output", "hold", 10.0, 10.0 + difference, difference)], [])
+    assert len(failures) == 1 and "FF hold m_axis_tvalid" in failures[0] and "optimistic by" in failures[0]
+
+
+def test_pessimistic_model_beyond_the_limit_fails():
+    difference = -(check.PESSIMISTIC_PS + 0.1)
+    failures = check.judge("SS", [("rst_n", "input", "setup", 10.0, 10.0 + difference, difference)], [])
+    assert len(failures) == 1 and "pessimistic by" in failures[0]
+
+
+def test_optimistic_failures_come_first():
+    rows = [("a", "input", "setup", 100.0, 80.0, -20.0), ("b", "output", "hold", 10.0, 17.0, 7.0)]
+    failures = check.judge("FF", rows, ["c setup"])
+    assert "optimistic by 7.0" in failures[0]
+    assert "not in the model" in failures[1]
+    assert "pessimistic by 20.0" in failures[2]
+
+
+def test_check_missing_from_the_model_fails():
+    failures = check.judge("SS", [], ["s_axis_tvalid setup"])
+    assert failures == ["SS s_axis_tvalid setup: timed flat, not in the model"]
+
+
+def test_report_ends_in_the_verdict():
+    flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"], slacks(a=(100.0, 50.0)))
+    good = (["model", "procyon_tile_SS.lib", "late", "282.7", "early", "245.5"], slacks(a=(100.5, 49.5)))
+    bad = (good[0], slacks(a=(120.0, 50.0)))
+    text, failures = check.report({"SS": (flat, good)})
+    assert failures == [] and text.rstrip().endswith("MODEL CHECK PASS")
+    text, failures = check.report({"SS": (flat, bad)})
+    assert len(failures) == 1 and text.rstrip().endswith("MODEL CHECK FAIL")
