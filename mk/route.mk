@@ -30,20 +30,26 @@ endef
 $(eval $(call route_stage,4_1_cts,3_3_scan,$(FLOW_BUILD)/4_1_cts.odb))
 $(eval $(call route_stage,5_1_groute,4_1_cts,$(FLOW_BUILD)/5_1_groute.odb))
 $(eval $(call route_stage,5_2_droute,5_1_groute,$(FLOW_BUILD)/5_2_droute.odb))
-# The ECO reads the routed layout's parasitics, extracted in a session of
-# their own, and the final stage reports the result.
-$(FLOW_BUILD)/5_3_eco.inputs: $(FLOW_BUILD)/5_2_droute.odb flow/scripts/5_3_eco.tcl flow/scripts/clock_eco.tcl \
-                              flow/scripts/extract.tcl \
-                              flow/scripts/4_0_corners.tcl constraints/procyon_tile_func.sdc FORCE
-	$(hash_inputs)
+# Each ECO reads its routed layout's parasitics, extracted in a session of
+# their own, and the final stage reports the result. The second ECO repairs
+# again on the routed clock edits of the first.
+define eco_stage
+$(FLOW_BUILD)/$(1).inputs: $(FLOW_BUILD)/$(2).odb flow/scripts/$(1).tcl flow/scripts/eco.tcl \
+                          flow/scripts/clock_eco.tcl flow/scripts/extract.tcl \
+                          flow/scripts/4_0_corners.tcl constraints/procyon_tile_func.sdc FORCE
+	$$(hash_inputs)
 
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.inputs
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).inputs
 	@mkdir -p $(FLOW_BUILD)/logs
-	rm -f $@
-	DATABASE=$(FLOW_BUILD)/5_2_droute.odb SPEF=$(FLOW_BUILD)/5_2_droute.spef \
-	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_extract.log
-	$(OPENROAD) flow/scripts/5_3_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/5_3_eco.log
-$(eval $(call route_stage,6_1_final,5_3_eco,$(FINAL_BUILD)/6_final.odb))
+	rm -f $$@
+	DATABASE=$(FLOW_BUILD)/$(2).odb SPEF=$(FLOW_BUILD)/$(2).spef \
+	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_extract.log
+	$(OPENROAD) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+endef
+
+$(eval $(call eco_stage,5_3_eco,5_2_droute))
+$(eval $(call eco_stage,5_4_eco,5_3_eco))
+$(eval $(call route_stage,6_1_final,5_4_eco,$(FINAL_BUILD)/6_final.odb))
 
 $(FINAL_BUILD)/6_final.def $(FINAL_BUILD)/6_final.v $(FINAL_BUILD)/6_final.spef: $(FINAL_BUILD)/6_final.odb
 
@@ -51,7 +57,7 @@ scan:   $(FLOW_BUILD)/3_3_scan.odb
 cts:    $(FLOW_BUILD)/4_1_cts.odb
 groute: $(FLOW_BUILD)/5_1_groute.odb
 route:  $(FLOW_BUILD)/5_2_droute.odb
-eco:    $(FLOW_BUILD)/5_3_eco.odb
+eco:    $(FLOW_BUILD)/5_4_eco.odb
 final:  $(FINAL_BUILD)/6_final.odb
 
 # ---------------------------------------------------------------- stream
