@@ -33,7 +33,7 @@ proc first_flop {net} {
 set first [first_flop [[$block findBTerm {scan_in[0]}] getNet]]
 set gated NULL
 foreach inst [$block getInsts] {
-    if {[string match {g_slot\[2\].slot/accumulator*} [$inst getName]]} {
+    if {[string match {g_slot*2*.slot/accumulator*} [$inst getName]]} {
         set gated $inst
         break
     }
