@@ -62,12 +62,16 @@ checks are described in section 2.
 |       |          | macro reads i + 1, and iteration i receives    | is low.                              |                            |
 |       |          | the word of i + 1.                             |                                      |                            |
 +-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
-| R8    | medium   | Each bank input needs about 55 ps of hold at   | Channels of 12 um with 0.5 um        | Routed runs 010 to 012 in  |
+| R8    | medium   | Each bank input needs about 55 ps of hold at   | Channels of 12 um with 0.5 um        | Routed runs 010 to 014 in  |
 |       |          | FF (50 ps derated), two to three buffers a     | pin-side halos, HB cells freed for   | runs/ (channel density,    |
 |       |          | pin. With HB cells barred and 2 um halos, an 8 | hold repair, and rows kept beside    | hold at FF, hold buffer    |
 |       |          | um channel is 77% full before the clock tree   | the reorder macros for their hold    | count)                     |
 |       |          | is built.                                      | buffers (block specification,        |                            |
 |       |          |                                                | sections 7.2 and 7.3).               |                            |
+|       |          |                                                | Since run 013 each macro clock       |                            |
+|       |          |                                                | leaves the tree two levels above     |                            |
+|       |          |                                                | the nearest leaf, ahead of the       |                            |
+|       |          |                                                | flops that write the macro.          |                            |
 +-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
 | R9    | medium   | The outside driver ``BUFx2_ASAP7_75t_R`` is an | The driver is ``BUFx2_ASAP7_75t_L``, | ``signoff run --early`` in |
 |       |          | RVT cell. The flow reads only LVT and SLVT     | in the locked limits as well.        | CI                         |

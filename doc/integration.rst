@@ -119,9 +119,10 @@ North pins                 Dir  Count  West (012)  East (012)
 
 Signal wires inside the tile use M2 to M7 over the whole core. Below the M8
 and M9 straps of section 2.1 the supply has rails on M1 and M2, straps on
-M5 and M6, and via stacks and short straps on M7. The top must route no signal over the tile. Over the outline it places
-only the part of its power grid that joins the tile's straps, and the Pad
-layer above M9, which the tile does not use.
+M5 and M6, and via stacks and short straps on M7. The top must route no
+signal over the tile. Over the outline it places only the part of its power
+grid that joins the tile's straps, and the Pad layer above M9, which the
+tile does not use.
 
 Within the 1.08 um margin between core and outline the tile has metal only
 along the north and south edges, where the pin wires on M2 to M7 come to
@@ -266,9 +267,13 @@ opens every clock gate through its test enable.
 The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops are
 SDFH cells with only a QN output, and every flop inverts its scan data. A
 chain of 513 flops returns the complement of the pattern shifted in, and a
-chain of 512 returns it unchanged. The flops are ordered by placement, and
-the order changes with every build. Test patterns must therefore be
-generated from the delivered netlist. The chain lengths are given below.
+chain of 512 returns it unchanged. Each chain starts and ends on the flop
+nearest its scan pins that is clocked straight from ``clk`` (no clock gate
+and no reset tree stage), and its other flops come from one of sixteen
+strips of the core, in order of falling clock arrival on the built tree.
+The order follows the placement and the tree, and changes with every build,
+so test patterns must be generated from the delivered netlist. The chain
+lengths are given below.
 
 =====  =================  ==================  ===========
 Chain  Input              Output              Flops (012)
@@ -323,55 +328,88 @@ arrival. Hold was checked with outside delays of 0 ps, so data from the top
 must not change before the mean clock arrival at the tile.
 
 
-7 Views (provisional)
-=====================
+7 Views
+=======
 
-The views below are handed to integration. The table lists them as
-``make views`` is planned to write them. Its paths, corners and modes are
-provisional and are confirmed against the first run of that target.
+``make views`` writes the views below from the final database into
+``build/views/``, and ``make signoff`` builds them before it runs sign-off.
+The LEF and the three Liberty files are also committed under ``lef/`` and
+``lib/``, and sign-off's ``rebuilt`` check holds the committed copies equal
+to a fresh build (``make views views-update`` renews them).
 
-===============================  =========================================  ==============  ==============
-View                             File                                       Target          Corners, modes
-===============================  =========================================  ==============  ==============
-Layout                           ``build/final/6_final.gds``                ``make gds``
-Abstract                         ``build/views/lef/procyon_tile.lef``       ``make views``
-Timing model                     ``build/views/lib/procyon_tile_SS.lib``    ``make views``  SS
-Timing model                     ``build/views/lib/procyon_tile_TT.lib``    ``make views``  TT
-Timing model                     ``build/views/lib/procyon_tile_FF.lib``    ``make views``  FF
-Netlist with scan chains         in ``build/views/``, name to be confirmed  ``make views``
-Parasitics (SPEF)                in ``build/views/``, name to be confirmed  ``make views``  one RC set
-Hand-off constraints (SDC)       in ``build/views/``, one file per mode     ``make views``  func, shift
-===============================  =========================================  ==============  ==============
+============================  ==================================  ==========================
+View                          File in ``build/views/``            Corners or modes
+============================  ==================================  ==========================
+Layout (GDS)                  ``procyon_tile.gds``                none
+Abstract (LEF)                ``procyon_tile.lef``                none
+Timing model (Liberty)        ``procyon_tile_SS.lib``             SS
+Timing model (Liberty)        ``procyon_tile_TT.lib``             TT
+Timing model (Liberty)        ``procyon_tile_FF.lib``             FF
+Netlist                       ``procyon_tile.v``                  none
+Parasitics (SPEF)             ``procyon_tile.spef``               SS, TT and FF
+Hand-off constraints (SDC)    ``procyon_tile_func.sdc``           ``func``
+Hand-off constraints (SDC)    ``procyon_tile_shift.sdc``          ``shift``
+============================  ==================================  ==========================
+
+The abstract gives the outline as its size, every signal pin at its place
+on M5, the supply straps on M8 and M9 as pins, and one obstruction on each
+layer from M1 to M9 (and on the threshold-voltage implant layers) that spans
+the core's width and the full height of the die. Its pins equal the netlist's ports, and
+the target fails otherwise.
+
+Each Liberty model is written in an OpenROAD session of its own, with only
+its corner's libraries and the extracted SPEF loaded, from
+``constraints/handoff/procyon_tile_model.sdc``. That file sets the clock
+alone, with no driving cell, so that no driver delay enters the arcs. The
+slew of ``BUFx2_ASAP7_75t_L`` at each input is measured in a separate
+session and set as the input transition. The models merge both modes, so
+``scan_en`` and ``scan_in`` keep their arcs. Setup and hold values contain
+the tile's own OCV (5%, 10% on the macros), since a top cannot derate a
+timing check. Each output has a late and an early clock-to-output arc, both
+nominal, which take the top's cell derate. The early arc carries
+``sdf_cond : "early"`` because OpenSTA merges two timing groups of the same
+pins and role. The area is the die's.
+
+The netlist is written without fill, tap and decap cells. ASAP7 has one set
+of RC rules, so one SPEF serves every corner. The hand-off SDCs are the
+flow's constraints with the port budgets written out against the mean
+clock arrival of the registers on port paths, and they source no file. They
+are read back in OpenSTA on the netlist and SPEF, and their worst slacks
+and per-port slacks must equal those of the flow's SDC.
 
 The kit provides no GDS for ``fakeram_256x64`` and ``fakeregfile_64x64``,
 so the tile's GDS holds the ten macros as empty cells, and the top's merge
-must supply their layout. ASAP7 has a single set of RC rules, and one SPEF
-serves every corner.
+must supply their layout.
 
 
 8 Model against flat timing
 ===========================
 
-The timing models of section 7 are compared with the flat timing of the
-routed tile at its ports, in each mode and corner. The results are entered
-below from the views check.
+``make model-check`` times each port of the tile through its Liberty model,
+as the one instance of a top with the port budgets of section 6, the
+``BUFx2_ASAP7_75t_L`` driver and the 8 fF load, and compares the slack of
+every interface check with the flat tile on its SPEF at the same corner, in
+``func`` mode at SS and FF. A difference is the model's slack less the
+flat slack, so a positive one is optimistic. The check fails beyond 6 ps
+either way. ``make model-check-rejects`` uses the SS model in the FF
+comparison and must see it fail.
 
-=======  ======  ======================  ============  =============  ================
-Mode     Corner  Paths                   Flat (ps)     Model (ps)     Difference (ps)
-=======  ======  ======================  ============  =============  ================
-func     SS      input to register
-func     SS      register to output
-func     TT      input to register
-func     TT      register to output
-func     FF      input to register
-func     FF      register to output
-shift    SS      input to register
-shift    SS      register to output
-shift    TT      input to register
-shift    TT      register to output
-shift    FF      input to register
-shift    FF      register to output
-=======  ======  ======================  ============  =============  ================
+The differences of MODELRUN, by port group and check, are given below.
+
+MODELTABLE
+
+Every difference is the same shift of the clock. The model's clock arrives
+about 4 to 5 ps later than the flat tile's, so input setup and output hold
+read optimistic by that much and the other two checks pessimistic. The
+``clk`` port's net holds about 11 fF of wire, which flat timing sees as an
+RC line behind the driver and the model as one lumped pin load on it. A
+model fitted to the ``BUFx2_ASAP7_75t_L`` driver would close the gap for
+that driver alone, so the views keep the lumped load, and a top must allow
+for the 5.2 ps at SS and 3.8 ps at FF (section 9). With the driver delay in
+the arcs (a driving cell on ``clk`` in the model's SDC), the model was
+about 40 ps off at SS, and without the tile's OCV in the checks its setup
+and hold values were 16 to 30 ps optimistic. Both are removed as described
+in section 7.
 
 
 9 Estimates
