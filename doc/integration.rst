@@ -370,6 +370,9 @@ nominal, which take the top's cell derate. The early arc carries
 ``sdf_cond : "early"`` because OpenSTA merges two timing groups of the same
 pins and role. The area is the die's.
 
+Input setup and the early clock-to-output arcs carry a 6 ps guard for the
+clock pin (section 8).
+
 The netlist is written without fill, tap and decap cells. ASAP7 has one set
 of RC rules, so one SPEF serves every corner. The hand-off SDCs are the
 flow's constraints with the port budgets written out against the mean
@@ -390,26 +393,28 @@ as the one instance of a top with the port budgets of section 6, the
 ``BUFx2_ASAP7_75t_L`` driver and the 8 fF load, and compares the slack of
 every interface check with the flat tile on its SPEF at the same corner, in
 ``func`` mode at SS and FF. A difference is the model's slack less the
-flat slack, so a positive one is optimistic. The check fails beyond 6 ps
-either way. ``make model-check-rejects`` uses the SS model in the FF
-comparison and must see it fail.
+flat slack, so a positive one is optimistic. The check fails where the
+model is optimistic by more than 0.5 ps or pessimistic by more than 12 ps.
+``make model-check-rejects`` uses the SS model in the FF comparison and must
+see it fail.
 
 The differences of MODELRUN, by port group and check, are given below.
 
 MODELTABLE
 
-Every difference is the same shift of the clock. The model's clock arrives
-about 4 to 5 ps later than the flat tile's, so input setup and output hold
-read optimistic by that much and the other two checks pessimistic. The
-``clk`` port's net holds about 11 fF of wire, which flat timing sees as an
-RC line behind the driver and the model as one lumped pin load on it. A
-model fitted to the ``BUFx2_ASAP7_75t_L`` driver would close the gap for
-that driver alone, so the views keep the lumped load, and a top must allow
-for the 5.2 ps at SS and 3.8 ps at FF (section 9). With the driver delay in
-the arcs (a driving cell on ``clk`` in the model's SDC), the model was
-about 40 ps off at SS, and without the tile's OCV in the checks its setup
-and hold values were 16 to 30 ps optimistic. Both are removed as described
-in section 7.
+Without a guard, every difference was the same shift of the clock. The
+model's clock arrived 3.8 ps (FF) to 5.2 ps (SS) later than the flat
+tile's, so input setup and output hold read optimistic by that much and
+the other two checks pessimistic (run 012). The ``clk`` port's net holds
+about 11 fF of wire, which flat timing sees as an RC line behind the driver
+and the model as one lumped pin load on it. A model fitted to the
+``BUFx2_ASAP7_75t_L`` driver would close the gap for that driver alone, so
+the models keep the lumped load and carry a 6 ps guard on input setup and
+on the early clock-to-output arcs instead, and are pessimistic on every
+check. With the driver delay in the arcs (a driving cell on ``clk`` in the
+model's SDC), the model was about 40 ps off at SS, and without the tile's
+OCV in the checks its setup and hold values were 16 to 30 ps optimistic.
+Both are removed as described in section 7.
 
 
 9 Estimates

@@ -15,11 +15,12 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 # Slack of the model minus slack of the flat tile, in ps. The clock port's
 # net, about 11 fF from the north pin to the root buffer, is an RC line
 # behind the outside driver in flat timing but a lumped pin load at a top,
-# which moves the tile's clock by up to 5 ps at SS. Beside that offset, the
-# differences of each kind (input or output, setup or hold) spread by at
-# most 0.6 ps on the signed-off layout.
-OPTIMISTIC_PS = 6.0
-PESSIMISTIC_PS = 6.0
+# which moves the tile's clock by up to 5 ps at SS. The models carry a 6 ps
+# guard for it on input setup and the early output arcs, so a model may be
+# pessimistic by the offset and the guard together, and optimistic by no
+# more than rounding.
+OPTIMISTIC_PS = 0.5
+PESSIMISTIC_PS = 12.0
 SHOWN = 12
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;")

@@ -35,13 +35,20 @@ set period [get_property [get_clocks clk] period]
 set_input_delay  0 -clock clk $inputs
 set_output_delay 0 -clock clk [all_outputs]
 
+# A top sees the clk port's 11 fF of wire as one lumped load on its driver,
+# where flat timing sees an RC line, so the model's clock came 3.8 to 5.2 ps
+# late against flat timing (make model-check on run 012). Input setup and
+# the early clock-to-output arcs carry a guard of that size, so that the
+# model is never optimistic.
+set clock_pin_guard 6.0
+
 array set early_shift {}
 foreach port [all_outputs] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
         set late  [expr {$period - [get_property $port slack_max_$edge]}]
         set early [get_property $port slack_min_$edge]
-        set early_shift($name,$edge) [expr {$early - $late}]
+        set early_shift($name,$edge) [expr {$early - $late - $clock_pin_guard}]
     }
 }
 
@@ -68,7 +75,7 @@ foreach port $inputs {
         set setup [get_property $port slack_max_$edge]
         set hold  [get_property $port slack_min_$edge]
         if {[string is double -strict $setup] && abs($setup) < 1e6} {
-            set derated($name,setup_rising,$edge) [expr {$period - $setup}]
+            set derated($name,setup_rising,$edge) [expr {$period - $setup + $clock_pin_guard}]
         }
         if {[string is double -strict $hold] && abs($hold) < 1e6} {
             set derated($name,hold_rising,$edge) [expr {-$hold}]
@@ -101,6 +108,8 @@ puts $out "   arcs of their own."
 puts $out "   Setup and hold values contain the tile's own 5% OCV (10% on the macros)."
 puts $out "   Each output has a late and an early clock-to-output arc, both nominal,"
 puts $out "   which take the top's cell derate."
+puts $out [format "   Input setup and the early arcs carry a %.1f ps guard for the clk port's" $clock_pin_guard]
+puts $out "   wire, which a top sees as a lumped load."
 puts $out [format "   Arcs assume the slew of BUFx2_ASAP7_75t_L at each input (clk %.1f ps rise, %.1f ps fall)." \
     $clk_rise $clk_fall]
 puts $out "   The tile holds fakeram_256x64 and fakeregfile_64x64 macros, whose Liberty"
