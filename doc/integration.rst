@@ -12,11 +12,9 @@ the SoC places 16 identical copies of it in its DSP fabric. Each copy is one
 flat ASAP7 block with its own clock tree, power grid and scan chains, signed
 off on its own against the port budgets of section 6.
 
-These notes are a draft. Their measured figures come from run 012, the
-signed-off build of commit 84c8c88, and every such figure stands in a table
-column marked with the run number (012), so that a later run can replace
-the column. The views of section 7 are provisional until ``make views`` has
-run.
+The measured figures come from run 014, release 1.0 (``runs/014_release_1_0.rst``),
+and every such figure stands in a table column marked with the run number
+(014), so that a later run can replace the column.
 
 
 1 Macro
@@ -55,7 +53,7 @@ centres in R0, in um from the west edge, and bit numbers rise from west to
 east within each group.
 
 =========================  ===  =====  ==========  ==========
-South pins                 Dir  Count  West (012)  East (012)
+South pins                 Dir  Count  West (014)  East (014)
 =========================  ===  =====  ==========  ==========
 ``s_axis_tdata[7:0]``      in   8      5.004       11.388
 ``m_axis_tdata[7:0]``      out  8      12.300      18.636
@@ -105,7 +103,7 @@ The north edge holds the pins below, in the same form. Note that
 about the same distance from ``clk``.
 
 =========================  ===  =====  ==========  ==========
-North pins                 Dir  Count  West (012)  East (012)
+North pins                 Dir  Count  West (014)  East (014)
 =========================  ===  =====  ==========  ==========
 ``scan_in[15:0]``          in   16     75.804      118.956
 ``rst_n``                  in   1      121.836
@@ -170,7 +168,7 @@ at its supply over the full area of its 12 M9 pin shapes. The drops found
 are given below.
 
 ====  ===========================  =================================  =============  =========================
-Rail  Worst drop (012)             Place (012)                        Limit          Left for the top (012)
+Rail  Worst drop (014)             Place (014)                        Limit          Left for the top (014)
 ====  ===========================  =================================  =============  =========================
 VDD   2.22% (15.5 mV)              east reorder macro, (147.0, 93.9)  3% (21.0 mV)   0.78% (5.5 mV)
 VSS   2.31% (16.1 mV)              east reorder macro, (147.0, 93.9)  3% (21.0 mV)   0.69% (4.9 mV)
@@ -186,9 +184,9 @@ The analysis assumed the load below. Macro power is an estimate (section
 9).
 
 ==================================  ======================  ==================================================
-Load                                Power (012)             Basis
+Load                                Power (014)             Basis
 ==================================  ======================  ==================================================
-Tile, TT, ``test=workload``         101.7 mW (145 mA)       power of every instance, sign-off ``power``
+Tile, TT, ``test=workload``         101.5 mW (145 mA)       power of every instance, sign-off ``power``
 Scratchpad bank macro, each of 8    7.0 mW                  Liberty 3.0 mW plus the specification's 4 mW
 Reorder macro, each of 2            7.9 mW                  Liberty 5.9 mW plus the specification's 2 mW
 All macros                          72.0 mW
@@ -206,19 +204,22 @@ arrival at the registers is the reference from which the port budgets of
 section 6 count.
 
 ======  ===================  ========================  ================================
-Corner  Mean arrival (012)   Register range (012)      Port registers, from mean (012)
+Corner  Mean arrival (014)   Register range (014)      Port registers, from mean (014)
 ======  ===================  ========================  ================================
-SS      264.1 ps             223.7 to 339.1 ps         45.2 ps at most
-TT      195.5 ps             163.8 to 253.0 ps         37.0 ps at most
-FF      157.1 ps             129.8 to 205.0 ps         31.7 ps at most
+SS      264.8 ps             231.6 to 354.7 ps         12.9 ps at most
+TT      196.7 ps             169.7 to 268.5 ps         11.8 ps at most
+FF      158.6 ps             134.4 to 219.9 ps         13.1 ps at most
 ======  ===================  ========================  ================================
 
 The top balances the tile as a single clock sink whose insertion delay is
 the mean arrival of each corner, against the router registers that
 exchange data with it. Skew left between the two comes out of the port
-budgets, which hold for the mean arrival only. The 309 registers on port
+budgets, which hold for the mean arrival only. The 310 registers on port
 paths lie within the spread of the last column and need no balancing of
-their own. The insertion delays were computed with ``BUFx2_ASAP7_75t_L``
+their own. The register range runs from the early (0.95) to the late
+(1.05) derated arrival. The macros' clocks come ahead of the registers'
+on purpose (199.2 to 267.4 ps at SS), for the macros' 50 ps of input
+hold. The insertion delays were computed with ``BUFx2_ASAP7_75t_L``
 driving the pin, and a slower edge at the pin lengthens them.
 
 
@@ -256,7 +257,7 @@ Mode       clk period   ``scan_en`` (case)     Use
 
 The two ``set_case_analysis`` commands on ``scan_en``, one in the SDC of
 each mode, are the only timing exceptions of the tile. Sign-off counted 2
-exceptions and no excepted endpoint in run 012. No path is false or
+exceptions and no excepted endpoint in run 014. No path is false or
 multicycle, and the top needs no exception inside the tile beyond its own
 mode settings. In ``shift`` mode ``scan_en`` also
 opens every clock gate through its test enable.
@@ -276,7 +277,7 @@ so test patterns must be generated from the delivered netlist. The chain
 lengths are given below.
 
 =====  =================  ==================  ===========
-Chain  Input              Output              Flops (012)
+Chain  Input              Output              Flops (014)
 =====  =================  ==================  ===========
 0      ``scan_in[0]``     ``scan_out[0]``     512
 1      ``scan_in[1]``     ``scan_out[1]``     513
@@ -398,9 +399,25 @@ model is optimistic by more than 0.5 ps or pessimistic by more than 12 ps.
 ``make model-check-rejects`` uses the SS model in the FF comparison and must
 see it fail.
 
-The differences of MODELRUN, by port group and check, are given below.
+The differences on the layout of run 014, by port group and check, are
+given below.
 
-MODELTABLE
+======  ======  ======  =====  ==========  ===========  ======================
+Corner  Ports   Check   Count  Worst flat  Worst model  Difference (ps)
+======  ======  ======  =====  ==========  ===========  ======================
+SS      input   setup   149    70.2        69.1         -1.1
+SS      input   hold    149    37.3        34.1         -3.3 to -3.2
+SS      output  setup   148    279.5       276.1        -3.6 to -3.4
+SS      output  hold    148    93.3        92.3         -1.2 to -0.9
+FF      input   setup   149    253.1       250.6        -2.5
+FF      input   hold    149    16.8        13.7         -3.1
+FF      output  setup   148    380.7       377.5        -3.2 to -3.0
+FF      output  hold    148    45.1        42.6         -2.6 to -2.4
+======  ======  ======  =====  ==========  ===========  ======================
+
+Worst slacks are in ps. ``scan_en`` has setup and hold arcs in the model
+alone, since flat timing in ``func`` holds it by case analysis. The model
+is never optimistic, and is at most 3.6 ps pessimistic.
 
 Without a guard, every difference was the same shift of the clock. The
 model's clock arrived 3.8 ps (FF) to 5.2 ps (SS) later than the flat
@@ -435,5 +452,5 @@ Power of the cells                activity of a zero-delay simulation of        
 ================================  ==================================================  ==============================
 
 The DRC deck of sign-off judges 65 of the tile's 325 windows in a draw.
-Three draws on the layout of run 012 found no marker, and windows that no
-draw reached are not judged.
+Its draw on the layout of run 014 found no marker, nor did three draws on
+the layout of run 012, and windows that no draw reached are not judged.

@@ -153,6 +153,15 @@ buffers. Each of the 32 end flops must be clocked from ``clk`` through clock
 buffers alone (no unit clock gate on the way), must not be a stage of the
 reset tree, and must lie within 50 um of its scan pin. ``make
 final-floorplan-rejects`` gives chain 0 a first flop under slot 2's clock
-gate and expects the check to fail on it. The results of the recorded run are
+gate and expects the check to fail on it.
+
+The hand-off views are checked as they are written: the LEF's pins must
+equal the netlist's ports and its size the die, and each hand-off SDC must
+give the flow SDC's worst and per-port slacks on the netlist and SPEF.
+``make model-check`` times the ports through the Liberty models against the
+flat tile at SS and FF and fails where a model is optimistic by more than
+0.5 ps. ``make model-check-rejects`` uses the SS model at FF and must see it
+fail. The LEF and SDC checks were seen to fail on bad inputs by hand only,
+and no committed target plants such a fault. The results of the recorded run are
 in the README and in ``runs/``. Timing through the macros rests on their
 typical-only Liberty views and is an estimate.

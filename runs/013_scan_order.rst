@@ -184,3 +184,47 @@ the latest, 16 ps after run 012's latest, so the spread between the
 branches is not smaller: the moves took the late gated groups in, and the
 ECO's slew split set a new maximum. Splitting that leaf in the tree stage,
 or from a buffer nearer the flops, would remove it; neither is in the flow.
+
+Before and after
+----------------
+
+The final layout of run 014 (the same flow with the second ECO stage)
+against run 012, from sign-off's figures and ``make final-checks``:
+
+=================================  ===================  ===================
+Final layout                       Run 012              Run 014
+=================================  ===================  ===================
+HB hold buffers                    3,676 (5.5%)         800 (1.2%)
+Placed cells                       67,325               64,490
+Cell area (um²)                    8,859.2              8,567.5
+Power at TT, ``test=workload``     101.7 mW             101.5 mW
+Clock power                        9.0 mW               9.0 mW
+Setup WNS at SS                    +38.6 ps             +47.5 ps
+Hold WNS at FF                     +4.9 ps              +5.0 ps
+Port registers from their mean     45.2 ps (SS)         12.9 ps (SS)
+Registers' insertion, SS           223.7 to 339.1 ps    231.6 to 354.7 ps
+Registers' insertion, TT           163.8 to 253.0 ps    169.7 to 268.5 ps
+Registers' insertion, FF           129.8 to 205.0 ps    134.4 to 219.9 ps
+Macros' insertion, SS              243.2 to 298.8 ps    199.2 to 267.4 ps
+=================================  ===================  ===================
+
+The lines of ``make final-checks`` (``logs/check_final.log``) for the two
+layouts, whose insertion figures count every clock pin, macros included:
+
+.. code-block:: text
+
+   run 012   hold_buffers                       3676
+             latency_spread_ss                 115.4 ps
+             latency_spread_tt                  89.2 ps
+             latency_spread_ff                  75.2 ps
+   run 014   hold_buffers                        800
+             latency_spread_ss                 155.5 ps
+             latency_spread_tt                 123.3 ps
+             latency_spread_ff                 105.3 ps
+
+The hold buffers went down by 2,876 (78%) and the cell area by 3.3%,
+without loss of setup or hold margin. Power moved by 0.2 mW, since the
+buffers are small and most of the power is in the macros. The spread over
+every clock pin grew, because the macro clocks are now early on purpose
+and the ECO's slew split of one slot 2 leaf set a later maximum; the
+registers alone spread 123.1 ps at SS against 115.3 ps.
