@@ -32,7 +32,9 @@ lanes). Placement has not changed since.
 
 ## Release 1.0
 
-Release 1.0 is commit c451231 (tag `v1.0`). Its layout was built by
+Release 1.0 is the commit tagged `v1.0`: the tree of commit c451231 with
+the figures that its `--record` run wrote to `runs/signoff.csv`, this README
+and the records of the run. Its layout was built by
 `make signoff THREADS=8` from a clean checkout of commit 1e0e3ef beside the
 locked folder (run 014, `runs/014_release_1_0.rst`). The commits from
 1e0e3ef to c451231 change no input of the flow's stages: they guard the
@@ -48,8 +50,9 @@ signoff/procyon_tile.toml --release` on the same build ended in **SIGNOFF
 PASS** with 31 checks passed (record among them) and nothing open, and
 `make views` then found every view up to date. The project's own final
 checks, the model check among them, passed. `signoff/pending` holds no row.
-The commits after c451231 change documents, the overview picture and
-`runs/signoff.csv` (as the `--record` run wrote it) only.
+The tagged commit differs from c451231 in documents, the overview picture
+and `runs/signoff.csv` (as the `--record` run wrote it) only, so that a
+checkout of the tag also passes `record`.
 
 ## Targets and results
 
