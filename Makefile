@@ -15,6 +15,9 @@ all: check
 
 include $(sort $(wildcard mk/*.mk))
 
+# ECOs build on the release's stages, so they come after them.
+include $(sort $(wildcard mk/eco/*.mk))
+
 # ---------------------------------------------------------------- model check
 model:
 	$(MAKE) -C model/loadpath model
@@ -31,4 +34,4 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
 
 # ---------------------------------------------------------------- continuous integration
-check: model-test views-test cases lock-bench mutants coverage fourstate fourstate-fault place early floorplan-check floorplan-check-rejects
+check: model-test views-test cases lock-bench eco1-model-test eco1-cases eco1-lock-bench mutants coverage fourstate fourstate-fault place early floorplan-check floorplan-check-rejects

@@ -164,11 +164,29 @@ Bit  Raised when
 3    a loop start finds an iteration count of zero
 4    a write holds an operand source or store slot that does not exist
 5    a drain packet has more than one beat, or a count above 2,048
+6    a slot result saturated (release 1.1; zero in release 1.0)
+7    never (zero)
 ===  ==============================================================
 
 A write that raises bit 1 or bit 4 is ignored, and the register keeps its
 value. A start that raises bit 2 or 3 runs no loop, and the command ends at
-once.
+once. A flag raised in the cycle that a completion packet enters the output
+FIFO is carried by the next completion packet.
+
+Bit 6 is a sticky saturation flag. It is raised by every act whose rounded
+result lies outside -32,768 to 32,767, so that the slot returns 32,767 or
+-32,768 (section 6.6). The partial sums of an accumulation count as well as
+its final result, because each act's result is an operand source that a
+store or another slot can take, and the tile does not track which results a
+schedule uses. A restart-level-1 accumulation over two iterations whose
+first act clips and whose second brings the sum back into range therefore
+raises bit 6 although the drained word is exact. A result that reloads
+while the accumulator stands still, between acts, between loops and after
+reset, is not an act's result and never raises the flag, even when the
+accumulator holds an out-of-range value. A loop whose last act saturates,
+followed at once by a drain of zero words, carries the flag in that drain's
+completion packet. Where an act's operands are undefined (section 6.8),
+bit 6 is undefined too.
 
 5 Registers
 ===========

@@ -672,3 +672,83 @@ The tile does not provide the following.
 * Error detection or correction on the macros.
 * A second clock or an asynchronous reset. Both streams and ``rst_n`` must
   be synchronous to ``clk``.
+
+
+12 ECO 1: saturation flag
+=========================
+
+Release 1.1 adds error flag bit 6 of the completion packet, a slot result
+saturated since the previous completion packet (Procyon-CGRA interface
+specification, section 4). It is made as a functional ECO on release 1.0's
+final layout. Release 1.0's RTL, scripts and constraints are unchanged and
+still build release 1.0, and every change of the ECO is a patch in
+``eco/eco1/`` that make applies to a copy of the sources in the build
+folder. Sections 1 to 11 describe release 1.0, and hold for release 1.1
+except as stated here.
+
+12.1 Logic
+----------
+
+Each slot gets two registers on its gated clock, both cleared by the slot's
+reset. They are given in the table below.
+
+=====================  ===========================================================
+Register               Content
+=====================  ===========================================================
+``accumulator_moved``  the stage 2 act of the previous cycle (``product_act``
+                       delayed by one cycle): the accumulator moved at the last
+                       edge
+``saturated``          ``accumulator_moved`` and the stage 3 overflow term: the
+                       result register now holds a clipped act result
+=====================  ===========================================================
+
+The six ``saturated`` outputs are ORed at the packet decoder into the raised
+term of bit 6, which joins the other error flags in ``error_flags[6]``.
+Because ``accumulator_moved`` is low whenever the accumulator stands still,
+a result that reloads between acts, between loops and after reset never
+raises the flag. The output FIFO's bit 22 of each entry takes
+``error_flags[6]`` with the completion packet, and the constant that
+release 1.0 held there is removed. The ECO adds 13 registers: two in each
+slot and ``error_flags[6]``.
+
+12.2 Flag path
+--------------
+
+The flag path is one cycle with no timing exception: the slot's
+``saturated`` register, a wire of up to about 200 um to the packet decoder,
+a 6-input OR, and ``error_flags[6]``. It takes no extra register, because a
+loop whose last act saturates, followed at once by a drain of zero words,
+raises the flag in the cycle before that drain's completion packet is
+queued. One more register would move the flag to the next packet.
+
+12.3 Scan
+---------
+
+The 13 new registers become scan flops in ``shift`` mode like the others.
+They are assigned to chains by count, so that all 16 chains stay within one
+flop of each other: one each to the two chains of 512 flops, and one each
+to 11 of the 14 chains of 513, each flop to the nearest such chain with the
+total distance kept least. A new flop is stitched between two inner links
+of its chain, never at either end, so that every chain still starts and
+ends on a free-running flop near its pins (section 2.1). The 8,219 flops
+then form five chains of 513 and eleven of 514. The chain table is given in
+the integration notes.
+
+12.4 Method
+-----------
+
+The patched RTL is synthesized with release 1.0's settings. Every register,
+macro input and output port of the new netlist is compared with release
+1.0's synthesized netlist by simulating both with the same random values on
+each register output, macro output and input port of the same name. The
+registers whose next state differs (the 13 new ones and the eight bit-22
+FIFO registers) have their fan-in cones copied into the final database:
+registers keep their names, and gates and nets get new names. Gates that
+then drive nothing are removed. The new cells are legalized with every
+released cell locked, and only the nets whose pins changed are rerouted.
+Timing is repaired on the extracted layout with every released cell held
+from resizing, so that the repair buffers their nets instead, and locked
+while the new cells are legalized. Fill and the GDS follow. Each step is a
+stage that saves its database in ``build/eco1/``. The simulation only
+selects the cones to copy: the equivalence of the final netlist with the
+patched RTL is proved by sign-off.

@@ -37,3 +37,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# ---------------------------------------------------------------- hand-off views
+[[rebuilt]]
+committed = "eco1/lef/*.lef"
+built     = "build/eco1/views/*.lef"
+
+[[rebuilt]]
+committed = "eco1/lib/*.lib"
+built     = "build/eco1/views/*.lib"
+
+# ---------------------------------------------------------------- frozen
+[frozen]
+start = "build/final/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
