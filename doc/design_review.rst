@@ -131,6 +131,55 @@ failing case or fix above depends on the slot count, and the bench runs and
 model checks in the table are made on the tile as built.
 
 
+1.1 ECO 1 findings
+------------------
+
+The findings against the plan of ECO 1, the saturation flag of release 1.1
+(block specification, section 12), are listed in the table below. They
+belong to release 1.1 alone, and release 1.0 is built and signed off as
+before.
+
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| ID    | Severity | Failing case                                   | Fix                                  | Test or run                |
++=======+==========+================================================+======================================+============================+
+| E1    | high     | A restart-level-1 accumulation with n0 = 2:    | Every act's result counts, partial   | test=saturation (partial   |
+|       |          | the first act leaves 2^30 in the accumulator   | sums included, as a sticky           | sum step), ``make          |
+|       |          | (rounded 32,768, so the result clips), the     | saturation flag (interface           | eco1-model-test``          |
+|       |          | second brings it back and the final result 1   | specification, section 4, with its   |                            |
+|       |          | is exact. The flag reports clipping although   | reason).                             |                            |
+|       |          | the drained word is exact, and the plan did    |                                      |                            |
+|       |          | not say whether partial sums count.            |                                      |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| E2    | high     | The 13 new flops join the chain of the strip   | New flops are assigned to chains by  | ``make eco1-final-checks`` |
+|       |          | that holds each. A slot's two new flops sit a  | count: one each to the two chains of | (scan flush of the ECO     |
+|       |          | few um apart in one strip, so that chain grows | 512 and to eleven chains of 513,     | netlist, chain ends), the  |
+|       |          | from 513 to 515, and the chains of 512 may     | each to the nearest such chain       | chain table in the         |
+|       |          | gain none. The scan flush, which accepts 513   | (block specification, section        | integration notes          |
+|       |          | or 514 flops at 8,219, fails.                  | 12.3).                               |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| E3    | high     | The ECO's LEF and Liberty are committed beside | The ECO's views are built into       | ``make signoff`` and       |
+|       |          | release 1.0's under ``lef/`` and ``lib/``.     | ``build/eco1/views`` and committed   | ``make eco1-signoff`` in   |
+|       |          | Release 1.0's ``rebuilt`` check then finds two | under ``eco1/lef`` and               | one checkout, both SIGNOFF |
+|       |          | committed LEF files against one built, and     | ``eco1/lib``, named only by the      | PASS (runs/ record of      |
+|       |          | fails.                                         | ECO configuration's ``[[rebuilt]]``  | release 1.1)               |
+|       |          |                                                | entries.                             |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| E4    | medium   | The ECO repair resizes released cells and      | Released cells are held from         | the ECO sign-off's         |
+|       |          | locks only cells whose master is unchanged, so | resizing during the repair and       | ``frozen`` check, with its |
+|       |          | a resized driver is shifted by detailed        | locked around every detailed         | figures in the run record  |
+|       |          | placement, and ``[frozen]`` placement fails on | placement; any released cell that    |                            |
+|       |          | a cell that no exception names.                | still moves or is resized is listed  |                            |
+|       |          |                                                | under ``except`` with its reason.    |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| E5    | low      | The zero-word drain right after a loop whose   | The flag path takes no extra         | test=saturation (last act  |
+|       |          | last act saturates is carried by the           | register (block specification,       | clips, late loads)         |
+|       |          | completion packet with no cycle to spare: the  | section 12.2).                       |                            |
+|       |          | flag is set in the cycle before the push. One  |                                      |                            |
+|       |          | more register on the flag path loses it to the |                                      |                            |
+|       |          | next packet.                                   |                                      |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+
+
 2 Checks
 ========
 

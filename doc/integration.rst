@@ -381,6 +381,18 @@ clock arrival of the registers on port paths, and they source no file. They
 are read back in OpenSTA on the netlist and SPEF, and their worst slacks
 and per-port slacks must equal those of the flow's SDC.
 
+Both checks of the views are seen to fail on damaged copies. ``make
+lef-check-rejects`` patches the built abstract with
+``tests/views/bad/procyon_tile_lef.patch``, which moves ``s_axis_tvalid``
+2 um in from the south edge and drops ``scan_out[7]``, and passes only when
+the abstract's checks report that the pin does not reach the die edge and
+that the port has no LEF pin. ``make sdc-check-rejects`` patches the built
+``func`` SDC with ``tests/views/bad/procyon_tile_func_sdc.patch``, which
+loosens the input stream budget from 375 to 300 ps, and passes only when
+the SDC check finds those ports' slacks differing from the flow's. Both
+damage the built file rather than keep a whole copy, so that they serve any
+views folder, and ``make final-checks`` runs them with the model check.
+
 The kit provides no GDS for ``fakeram_256x64`` and ``fakeregfile_64x64``,
 so the tile's GDS holds the ten macros as empty cells, and the top's merge
 must supply their layout.
@@ -391,13 +403,26 @@ must supply their layout.
 
 ``make model-check`` times each port of the tile through its Liberty model,
 as the one instance of a top with the port budgets of section 6, the
-``BUFx2_ASAP7_75t_L`` driver and the 8 fF load, and compares the slack of
+``BUFx2_ASAP7_75t_L`` driver and the 8 fF load. It compares the slack of
 every interface check with the flat tile on its SPEF at the same corner, in
-``func`` mode at SS and FF. A difference is the model's slack less the
-flat slack, so a positive one is optimistic. The check fails where the
-model is optimistic by more than 0.5 ps or pessimistic by more than 12 ps.
-``make model-check-rejects`` uses the SS model in the FF comparison and must
-see it fail.
+both modes at SS and FF. The flat tile is read with the flow's SDC of the
+mode, and the top is given that mode's period, budgets and ``scan_en``
+value. One model serves both modes, since it was written with ``scan_en``
+free. A difference is the model's slack less the flat slack, so a positive
+one is optimistic. The check fails where the model is optimistic by more
+than 0.5 ps or pessimistic by more than 12 ps. ``make model-check-rejects``
+uses the SS model in the FF comparison and must see it fail on output hold
+in each mode.
+
+In ``shift`` mode the same 149 input and 148 output checks are timed as in
+``func``, and on the layout of release 1.0 every difference equals the one
+at the same corner in ``func``. The arcs of the model do not depend on the
+period, and both modes check hold against a minimum budget of 0 ps. Setup
+slacks in ``shift`` are about 1.8 ns larger, and hold slacks move by a few
+ps only, because each mode counts its budgets from its own register nearest
+the mean clock arrival. Flat timing in ``shift`` does not time the
+registers behind clock gates (the ``shift`` SDC), so the comparison covers
+the checks that both sides time.
 
 The differences on the layout of run 014, by port group and check, are
 given below.

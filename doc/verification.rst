@@ -159,9 +159,103 @@ The hand-off views are checked as they are written: the LEF's pins must
 equal the netlist's ports and its size the die, and each hand-off SDC must
 give the flow SDC's worst and per-port slacks on the netlist and SPEF.
 ``make model-check`` times the ports through the Liberty models against the
-flat tile at SS and FF and fails where a model is optimistic by more than
-0.5 ps. ``make model-check-rejects`` uses the SS model at FF and must see it
-fail. The LEF and SDC checks were seen to fail on bad inputs by hand only,
-and no committed target plants such a fault. The results of the recorded run are
+flat tile at SS and FF in both modes and fails where a model is optimistic
+by more than 0.5 ps. ``make model-check-rejects`` uses the SS model at FF
+and must see it fail in each mode. ``make lef-check-rejects`` and ``make
+sdc-check-rejects`` patch the built LEF and ``func`` SDC with the damage in
+``tests/views/bad/`` and must see each check fail with its message. The results of the recorded run are
 in the README and in ``runs/``. Timing through the macros rests on their
 typical-only Liberty views and is an estimate.
+
+
+5 Release 1.1: ECO 1
+====================
+
+The ECO's patch (``eco/eco1/``) changes the reference model, the vector
+generator, the testbench and the vectors as well as the RTL, and make
+applies it to a copy in ``build/eco1/src/``. The patched model raises error
+flag bit 6 for every act whose rounded result clips (interface
+specification, section 4), and its 92 unit tests include 22 on that rule
+(``make eco1-model-test``). ``make eco1-cases`` regenerates the patched
+vectors and finds them equal to the patched copies. The patched bench has
+the eleven runs of release 1.0 and ``test=saturation``, twelve in all, the
+most that sign-off allows. CI runs them on the patched RTL
+(``make eco1-lock-bench``).
+
+The vectors of the eleven runs differ from release 1.0's only in bit 6 of
+completion packets, where loops of random or full-scale data clip. The
+counts are given in the table below.
+
+=================  ===================  ================
+Run                Completion packets   With bit 6 set
+=================  ===================  ================
+``arith``          10                   8
+``backpressure``   18                   1
+``config_errors``  74                   11
+``conflicts``      59                   11
+``fill_config``    8                    3
+``ii_sweep``       51                   14
+``random``         58                   28
+``reset``          11                   1
+``store_drain``    8                    4
+``two_loads``      11                   5
+``workload``       5                    2
+=================  ===================  ================
+
+``test=saturation`` runs 3,034 cycles in labelled steps, given in the table
+below.
+
+=========================================  =========================================  =========
+Step                                       Content                                    Findings
+=========================================  =========================================  =========
+every slot high and low                    each of the six slots clips to 32,767 and
+                                           to -32,768, and a second drain at once
+                                           must be clear
+plain product                              -1 x -1 at restart level 0
+range edges                                results of exactly 32,767 and -32,768,
+                                           and the rounding edge on either side of
+                                           each, with no flag
+partial sum                                restart level 1, n0 = 2: the first act     E1
+                                           leaves 2^30 and clips, the second brings
+                                           the sum back; flag set, drained word 1
+standing accumulator                       an out-of-range accumulator, then idle
+                                           cycles, a loop whose slot never acts, a
+                                           slot that acts only from stage 3, and a
+                                           reset, each followed by a zero-word drain
+                                           with no flag
+last act clips                             a zero-word drain at once after a loop     E5
+                                           whose last act clips, at II 1 for every
+                                           slot, and at II 2 and 8, each followed by
+                                           a second zero-word drain that must be
+                                           clear
+late loads                                 the same with late loads stalling the      E5
+                                           cycles before and after the last act
+other flags                                bit 6 in one packet with bits 0 and 5
+reset in a loop                            reset 0 to 15, 24, 40 and 70 cycles into
+                                           a clipping loop, then a drain
+=========================================  =========================================  =========
+
+A flag raised in the very cycle that a completion packet is queued cannot be
+set up from the ports: a command waits for loop done, and the next command
+waits for the completion packet, so no act falls in that cycle. The nearest
+case is E5, where the flag is raised one cycle before the packet is queued.
+Whether a late load stalls the last cycles is seen at the ports only through
+the run's length (34 cycles from configuration to completion against 28
+with the loads spread over four banks).
+
+Four faults were planted by hand in a scratch copy of the patched RTL, and
+each failed ``test=saturation``: one more register on the flag path (failed
+in the E5 steps only), the flag without the accumulator-moved term (failed
+in the standing-accumulator steps), only slot 0 ORed into the flag, and the
+flag qualified with the stage 1 act instead of stage 2. No committed target
+plants them.
+
+On the patched RTL, sign-off's coverage reaches 99.7% of lines (639 of 641)
+and 98.7% of branches (300 of 304), with the misses of section 3. Its
+mutants of seed 1 are caught 29 of 30 over all modules and 20 of 20 in
+control logic. One mutant of that draw lies in the new logic (slot 2's
+overflow term stuck at 0 in the flag), and ``test=saturation`` catches it.
+The survivor is release 1.0's held drain path of section 3. Seeds 2 and 3
+gave 26 of 30 and 19 of 20, and 28 of 30 and 18 of 20; seed 3 drew slot 0's
+flag term stuck at 0, which was caught, and no survivor of either lies in
+the new logic.

@@ -24,7 +24,7 @@ VIEWS_LIBS     = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/procyon_tile_$
 VIEWS_SDCS     = $(foreach mode,$(VIEWS_MODES),$(VIEWS_BUILD)/procyon_tile_$(mode).sdc)
 VIEWS_TCL      = flow/scripts/views/libraries.tcl
 
-.PHONY: views views-update views-test model-check model-check-rejects
+.PHONY: views views-update views-test model-check model-check-rejects lef-check-rejects sdc-check-rejects
 
 # Two sessions at a time keep the views under ten minutes and 4 GB. The
 # final build is made here, ahead of the inner make, so that a parallel
@@ -91,19 +91,62 @@ views-update: $(VIEWS_BUILD)/procyon_tile.lef $(VIEWS_LIBS)
 
 signoff: views
 
-# ---------------------------------------------------------------- model check
+# ---------------------------------------------------------------- own checks
+
+# The ECO runs the same checks on its own views, with VIEWS_SOURCE and
+# VIEWS_BUILD pointed at its build.
+VIEWS_CHECKS := model-check model-check-rejects lef-check-rejects sdc-check-rejects
+
+final-checks: $(VIEWS_CHECKS)
 
 views-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/views
 
 model-check: $(VIEWS_BUILD)/procyon_tile.v $(foreach corner,$(MODEL_CORNERS),$(VIEWS_BUILD)/procyon_tile_$(corner).lib)
 	timeout 30m $(PYTHON) scripts/model_vs_flat.py --source $(VIEWS_SOURCE) --views $(VIEWS_BUILD) \
-	    --corners $(MODEL_CORNERS) --threads $(VIEWS_THREADS) --out $(VIEWS_BUILD)/model_vs_flat.txt
+	    --modes $(VIEWS_MODES) --corners $(MODEL_CORNERS) --threads $(VIEWS_THREADS) \
+	    --out $(VIEWS_BUILD)/model_vs_flat.txt
 
-# Passes only when the check rejects the SS model in the FF comparison, for
-# the optimistic hold it gives at the outputs.
+# Passes only when the check rejects the SS model in the FF comparison of
+# both modes, for the optimistic hold it gives at the outputs.
 model-check-rejects: $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile_SS.lib
 	! timeout 30m $(PYTHON) scripts/model_vs_flat.py --source $(VIEWS_SOURCE) --views $(VIEWS_BUILD) \
-	    --corners FF --model FF=$(VIEWS_BUILD)/procyon_tile_SS.lib --threads $(VIEWS_THREADS) \
-	    --out $(VIEWS_BUILD)/model_vs_flat_rejects.txt > $(VIEWS_WORK)/model_check_rejects.log 2>&1
-	grep -q "^FAIL: FF hold .* optimistic by" $(VIEWS_BUILD)/model_vs_flat_rejects.txt
+	    --modes $(VIEWS_MODES) --corners FF --model FF=$(VIEWS_BUILD)/procyon_tile_SS.lib \
+	    --threads $(VIEWS_THREADS) --out $(VIEWS_BUILD)/model_vs_flat_rejects.txt \
+	    > $(VIEWS_WORK)/model_check_rejects.log 2>&1
+	grep -q "^FAIL: func FF hold .* optimistic by" $(VIEWS_BUILD)/model_vs_flat_rejects.txt
+	grep -q "^FAIL: shift FF hold .* optimistic by" $(VIEWS_BUILD)/model_vs_flat_rejects.txt
+
+# GNU patch opens no output file through a symbolic link, and build is one,
+# so the damaged copies are written to standard output.
+VIEWS_PATCH = patch -s --no-backup-if-mismatch --reject-file=- -o -
+
+# Passes only when the abstract's check rejects the built LEF with one pin
+# moved in from the edge and another dropped. The damage is a patch on the
+# built file (50 kB) rather than a whole copy, so that it serves the ECO's
+# abstract as well.
+VIEWS_BAD_LEF = $(VIEWS_WORK)/lef_rejects
+
+lef-check-rejects: $(VIEWS_BUILD)/procyon_tile.lef tests/views/bad/procyon_tile_lef.patch tests/views/check_bad_lef.tcl
+	rm -rf $(VIEWS_BAD_LEF) && mkdir -p $(VIEWS_BAD_LEF)
+	$(VIEWS_PATCH) $< tests/views/bad/procyon_tile_lef.patch > $(VIEWS_BAD_LEF)/damaged.lef
+	! BAD_LEF=$(VIEWS_BAD_LEF)/damaged.lef VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_BUILD=$(VIEWS_BAD_LEF) \
+	    $(VIEWS_OPENROAD) tests/views/check_bad_lef.tcl > $(VIEWS_WORK)/lef_check_rejects.log 2>&1
+	grep -qF "VIEWS FAIL: LEF pin s_axis_tvalid does not reach the die edge" $(VIEWS_WORK)/lef_check_rejects.log
+	grep -qF "VIEWS FAIL: port scan_out[7] has no LEF pin" $(VIEWS_WORK)/lef_check_rejects.log
+
+# Passes only when the SDC check rejects the built func SDC with the input
+# stream budget loosened. The damage is a patch as well, because the built
+# SDC names the reference register of its own database. check_sdc.tcl reads
+# every file from VIEWS_BUILD, so a folder of links gives it the damaged
+# copy beside the built netlist, parasitics and slacks.
+VIEWS_BAD_SDC = $(VIEWS_WORK)/sdc_rejects
+
+sdc-check-rejects: $(VIEWS_BUILD)/procyon_tile_func.sdc tests/views/bad/procyon_tile_func_sdc.patch
+	rm -rf $(VIEWS_BAD_SDC) && mkdir -p $(VIEWS_BAD_SDC)/work
+	ln -s $(abspath $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile.spef) $(VIEWS_BAD_SDC)/
+	ln -s $(abspath $(VIEWS_WORK)/procyon_tile_func.slacks) $(VIEWS_BAD_SDC)/work/
+	$(VIEWS_PATCH) $< tests/views/bad/procyon_tile_func_sdc.patch > $(VIEWS_BAD_SDC)/procyon_tile_func.sdc
+	! MODE=func VIEWS_BUILD=$(VIEWS_BAD_SDC) $(VIEWS_STA) flow/scripts/views/check_sdc.tcl \
+	    > $(VIEWS_WORK)/sdc_check_rejects.log 2>&1
+	grep -q "^VIEWS FAIL: [0-9]* slacks differ from the flow's SDC" $(VIEWS_WORK)/sdc_check_rejects.log

@@ -97,17 +97,17 @@ def compare(flat, model):
     return rows, flat_only, model_only
 
 
-def judge(corner, rows, flat_only):
+def judge(label, rows, flat_only):
     """Failures, optimistic ones first, each group largest first."""
     optimistic = []
     pessimistic = []
     for name, _, check, flat_slack, model_slack, difference in sorted(rows, key=lambda row: -abs(row[5])):
-        line = f"{corner} {check} {name}: model {model_slack:.1f} ps, flat {flat_slack:.1f} ps"
+        line = f"{label} {check} {name}: model {model_slack:.1f} ps, flat {flat_slack:.1f} ps"
         if difference > OPTIMISTIC_PS:
             optimistic.append(f"{line}, optimistic by {difference:.1f}")
         elif difference < -PESSIMISTIC_PS:
             pessimistic.append(f"{line}, pessimistic by {-difference:.1f}")
-    missing = [f"{corner} {item}: timed flat, not in the model" for item in flat_only]
+    missing = [f"{label} {item}: timed flat, not in the model" for item in flat_only]
     return optimistic + missing + pessimistic
 
 
@@ -132,78 +132,107 @@ def finish(process, log, out, timeout):
         fail(f"{process.args[0]} wrote no {out} (see {log})")
 
 
-def run_corners(args, corners, work):
+def run_batches(sessions, jobs, timeout):
+    """Run (command, environment, log, out) sessions, jobs at a time."""
+    for first in range(0, len(sessions), jobs):
+        batch = [(start(command, environment, log), log, out)
+                 for command, environment, log, out in sessions[first:first + jobs]]
+        try:
+            for process, log, out in batch:
+                finish(process, log, out, timeout)
+        except SystemExit:
+            for process, _, _ in batch:
+                process.kill()
+            raise
+
+
+def run_sessions(args, work):
     openroad = ["openroad", "-no_init", "-exit", "-threads", str(args.threads), "scripts/model_vs_flat.tcl"]
     sta = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), "scripts/model_vs_flat.tcl"]
     top = os.path.join(work, "procyon_tile_top.v")
     with open(top, "w") as text:
         text.write(wrapper(netlist_ports(os.path.join(args.views, "procyon_tile.v"))))
+    cases = [(mode, corner) for mode in args.modes for corner in args.corners]
 
-    # The flat sessions hold the whole layout, 1.5 GB each, and start
-    # together, two for SS and FF.
+    # Each flat session holds the whole layout, about 1.5 GB.
     flat = {}
-    for corner in corners:
-        out = os.path.join(work, f"flat_{corner}.txt")
-        log = os.path.join(work, f"flat_{corner}.log")
-        environment = {"SIDE": "flat", "CORNER": corner, "OUT": out,
+    sessions = []
+    for mode, corner in cases:
+        out = os.path.join(work, f"flat_{mode}_{corner}.txt")
+        log = os.path.join(work, f"flat_{mode}_{corner}.log")
+        environment = {"SIDE": "flat", "MODE": mode, "CORNER": corner, "OUT": out,
                        "DATABASE": os.path.join(args.source, "6_final.odb"),
                        "SPEF": os.path.join(args.source, "6_final.spef")}
-        flat[corner] = (start(openroad, environment, log), log, out)
-    for process, log, out in flat.values():
-        finish(process, log, out, args.timeout)
+        sessions.append((openroad, environment, log, out))
+        flat[mode, corner] = out
+    run_batches(sessions, args.jobs, args.timeout)
 
     model = {}
-    for corner in corners:
-        out = os.path.join(work, f"model_{corner}.txt")
-        log = os.path.join(work, f"model_{corner}.log")
-        environment = {"SIDE": "model", "CORNER": corner, "OUT": out, "WRAPPER": top,
+    sessions = []
+    for mode, corner in cases:
+        out = os.path.join(work, f"model_{mode}_{corner}.txt")
+        log = os.path.join(work, f"model_{mode}_{corner}.log")
+        environment = {"SIDE": "model", "MODE": mode, "CORNER": corner, "OUT": out, "WRAPPER": top,
                        "MODEL": args.model.get(corner, os.path.join(args.views, f"procyon_tile_{corner}.lib")),
-                       "REFERENCE": flat[corner][2]}
-        model[corner] = (start(sta, environment, log), log, out)
-    for process, log, out in model.values():
-        finish(process, log, out, args.timeout)
+                       "REFERENCE": flat[mode, corner]}
+        sessions.append((sta, environment, log, out))
+        model[mode, corner] = out
+    run_batches(sessions, args.jobs, args.timeout)
 
-    return {corner: (read_slacks(flat[corner][2]), read_slacks(model[corner][2])) for corner in corners}
+    return {case: (read_slacks(flat[case]), read_slacks(model[case])) for case in cases}
 
 
 # ---------------------------------------------------------------- report
 
 def report(results):
-    lines = ["Procyon-CGRA tile: Liberty models against flat timing, functional mode",
+    lines = ["Procyon-CGRA tile: Liberty models against flat timing",
              "",
              "Difference = model slack - flat slack, in ps; positive is optimistic.",
              f"Limits: optimistic at most {OPTIMISTIC_PS:.1f} ps, pessimistic at most {PESSIMISTIC_PS:.1f} ps.",
              ""]
-    failures = []
-    for corner, ((flat_header, flat), (model_header, model)) in results.items():
+    failures = {}
+    compared = {}
+    for (mode, corner), ((_, flat), (_, model)) in results.items():
         rows, flat_only, model_only = compare(flat, model)
-        failures += judge(corner, rows, flat_only)
-        lines.append(f"Corner {corner}: {model_header[1]} against the flat tile, budgets from {flat_header[1]} "
-                     f"(clock arrival {float(flat_header[3]):.1f} ps late, {float(flat_header[5]):.1f} ps early)")
-        lines.append("")
-        lines.append(f"  {'Ports':<7} {'Check':<6} {'Count':>5} {'Worst flat':>10} {'Worst model':>11} "
-                     f"{'Difference from':>15} {'to':>6}")
+        failures[mode, corner] = judge(f"{mode} {corner}", rows, flat_only)
+        compared[mode, corner] = rows, model_only
+
+    # Summary by mode, corner, port group and check
+    lines.append(f"{'Mode':<6} {'Corner':<6} {'Ports':<7} {'Check':<6} {'Count':>5} {'Worst flat':>10} "
+                 f"{'Worst model':>11} {'Difference from':>15} {'to':>6}")
+    for (mode, corner), (rows, _) in compared.items():
         for direction in ("input", "output"):
             for check in ("setup", "hold"):
                 chosen = [row for row in rows if row[1] == direction and row[2] == check]
                 if not chosen:
                     continue
-                lines.append(f"  {direction:<7} {check:<6} {len(chosen):>5} {min(r[3] for r in chosen):>10.1f} "
-                             f"{min(r[4] for r in chosen):>11.1f} {min(r[5] for r in chosen):>15.1f} "
-                             f"{max(r[5] for r in chosen):>6.1f}")
+                lines.append(f"{mode:<6} {corner:<6} {direction:<7} {check:<6} {len(chosen):>5} "
+                             f"{min(r[3] for r in chosen):>10.1f} {min(r[4] for r in chosen):>11.1f} "
+                             f"{min(r[5] for r in chosen):>15.1f} {max(r[5] for r in chosen):>6.1f}")
+    lines.append("")
+
+    # Largest differences of each mode and corner
+    for (mode, corner), ((flat_header, _), (model_header, _)) in results.items():
+        rows, model_only = compared[mode, corner]
+        lines.append(f"Mode {mode}, corner {corner}: {model_header[1]} against the flat tile, budgets from "
+                     f"{flat_header[1]} (clock arrival {float(flat_header[3]):.1f} ps late, "
+                     f"{float(flat_header[5]):.1f} ps early)")
         lines.append("")
         lines.append(f"  {'Check':<6} {'Port':<22} {'Flat':>8} {'Model':>8} {'Difference':>10}")
         for name, _, check, flat_slack, model_slack, difference in \
                 sorted(rows, key=lambda row: -abs(row[5]))[:SHOWN]:
             lines.append(f"  {check:<6} {name:<22} {flat_slack:>8.1f} {model_slack:>8.1f} {difference:>10.1f}")
         if model_only:
-            lines.append(f"  Timed in the model only ({len(model_only)}, shift-mode arcs): "
+            lines.append(f"  Timed in the model only ({len(model_only)}): "
                          + ", ".join(model_only[:6]) + (" ..." if len(model_only) > 6 else ""))
         lines.append("")
-    for failure in failures[:SHOWN]:
-        lines.append(f"FAIL: {failure}")
-    if len(failures) > SHOWN:
-        lines.append(f"FAIL: ... {len(failures) - SHOWN} more")
+
+    for (mode, corner), found in failures.items():
+        for failure in found[:SHOWN]:
+            lines.append(f"FAIL: {failure}")
+        if len(found) > SHOWN:
+            lines.append(f"FAIL: {mode} {corner} ... {len(found) - SHOWN} more")
+    failures = [failure for found in failures.values() for failure in found]
     lines.append("MODEL CHECK FAIL" if failures else "MODEL CHECK PASS")
     return "\n".join(lines) + "\n", failures
 
@@ -212,11 +241,13 @@ def main():
     parser = argparse.ArgumentParser(description="Port slacks of the Liberty models against flat timing")
     parser.add_argument("--source", required=True, help="finished build with 6_final.odb and 6_final.spef")
     parser.add_argument("--views", required=True, help="folder of the built views")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
                         help="use this Liberty at a corner in place of the built one")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
     args.model = dict(item.split("=", 1) for item in args.model)
@@ -230,7 +261,7 @@ def main():
     stem = os.path.splitext(os.path.basename(args.out))[0]
     work = os.path.join(os.path.dirname(os.path.abspath(args.out)), "work", stem)
     os.makedirs(work, exist_ok=True)
-    text, failures = report(run_corners(args, args.corners, work))
+    text, failures = report(run_sessions(args, work))
     with open(args.out, "w") as out:
         out.write(text)
     print(text, end="")

@@ -4,13 +4,14 @@
 # ==========================================================================
 
 # SIDE=flat runs in openroad on the final database, SIDE=model in sta on a
-# one-instance top around the Liberty model. Both write the worst setup and
-# hold slack of every data port to OUT, in ps.
+# one-instance top around the Liberty model, each in one MODE. Both write
+# the worst setup and hold slack of every data port to OUT, in ps.
 
 source flow/scripts/views/libraries.tcl
 
 set side $::env(SIDE)
 set kit  $::env(CORNER)
+set mode $::env(MODE)
 set out  $::env(OUT)
 
 proc write_port_slacks {file header} {
@@ -40,13 +41,13 @@ read_corner_libraries $kit
 
 # ---------------------------------------------------------------- flat tile
 
-# Sign-off's own setting: one corner, the functional SDC, budgets from the
-# register nearest the mean clock arrival.
+# Sign-off's own setting: one corner, the flow's SDC of the mode, budgets
+# from the register nearest the mean clock arrival.
 if {$side eq "flat"} {
     read_db   $::env(DATABASE)
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
-    read_sdc constraints/procyon_tile_func.sdc
+    read_sdc constraints/procyon_tile_$mode.sdc
 
     set reference [lindex [at_mean_arrival clk] 3]
     set late  [get_property $reference arrival_max_rise]
@@ -69,12 +70,18 @@ read_liberty $::env(MODEL)
 read_verilog $::env(WRAPPER)
 link_design  procyon_tile_top
 
-create_clock -name clk -period 941 [get_ports clk]
+# Period, port budgets and scan_en of each mode, as the flow's SDCs set them
+set settings [dict get {
+    func  {period  941  input  375  output  425  scan_en 0}
+    shift {period 4000  input 1600  output 1600  scan_en 1}
+} $mode]
+
+create_clock -name clk -period [dict get $settings period] [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis [dict get $settings scan_en] [get_ports scan_en]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
@@ -85,9 +92,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay  -clock clk -max [expr {375 + $late}] $inputs
-set_input_delay  -clock clk -min [expr {$early}]      $inputs
-set_output_delay -clock clk -max [expr {425 - $late}] [all_outputs]
-set_output_delay -clock clk -min [expr {-$early}]     [all_outputs]
+set_input_delay  -clock clk -max [expr {[dict get $settings input] + $late}]   $inputs
+set_input_delay  -clock clk -min [expr {$early}]                             $inputs
+set_output_delay -clock clk -max [expr {[dict get $settings output] - $late}] [all_outputs]
+set_output_delay -clock clk -min [expr {-$early}]                            [all_outputs]
 
 write_port_slacks $out [format "model %s late %.3f early %.3f" [file tail $::env(MODEL)] $late $early]

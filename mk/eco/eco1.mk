@@ -187,7 +187,7 @@ eco1-final-checks: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.v eco1-views
 	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(ECO1_FINAL)/6_final.v --out $(ECO1_BUILD)/scan || failed=1; \
 	{ ! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(ECO1_FINAL)/6_final.v --out $(ECO1_BUILD)/scan --damaged \
 	    > $(ECO1_BUILD)/logs/scan_damaged.log 2>&1 && grep -q "SCAN FAIL" $(ECO1_BUILD)/logs/scan_damaged.log; } || failed=1; \
-	$(MAKE) --no-print-directory -k model-check model-check-rejects \
+	$(MAKE) --no-print-directory -k $(VIEWS_CHECKS) \
 	    VIEWS_SOURCE=$(ECO1_FINAL) VIEWS_BUILD=$(ECO1_VIEWS) || failed=1; \
 	exit $$failed
 

@@ -101,39 +101,63 @@ def test_checks_timed_on_one_side_only_are_listed():
 def test_within_the_limits_passes():
     rows = [("a", "input", "setup", 100.0, 100.0 + check.OPTIMISTIC_PS, check.OPTIMISTIC_PS),
             ("b", "output", "hold", 50.0, 50.0 - check.PESSIMISTIC_PS, -check.PESSIMISTIC_PS)]
-    assert check.judge("SS", rows, []) == []
+    assert check.judge("func SS", rows, []) == []
 
 
 def test_optimistic_model_fails():
     difference = check.OPTIMISTIC_PS + 0.1
-    failures = check.judge("FF", [("m_axis_tvalid", "output", "hold", 10.0, 10.0 + difference, difference)], [])
-    assert len(failures) == 1 and "FF hold m_axis_tvalid" in failures[0] and "optimistic by" in failures[0]
+    failures = check.judge("shift FF", [("m_axis_tvalid", "output", "hold", 10.0, 10.0 + difference, difference)], [])
+    assert len(failures) == 1 and failures[0].startswith("shift FF hold m_axis_tvalid") and "optimistic by" in failures[0]
 
 
 def test_pessimistic_model_beyond_the_limit_fails():
     difference = -(check.PESSIMISTIC_PS + 0.1)
-    failures = check.judge("SS", [("rst_n", "input", "setup", 10.0, 10.0 + difference, difference)], [])
+    failures = check.judge("func SS", [("rst_n", "input", "setup", 10.0, 10.0 + difference, difference)], [])
     assert len(failures) == 1 and "pessimistic by" in failures[0]
 
 
 def test_optimistic_failures_come_first():
     rows = [("a", "input", "setup", 100.0, 80.0, -20.0), ("b", "output", "hold", 10.0, 17.0, 7.0)]
-    failures = check.judge("FF", rows, ["c setup"])
+    failures = check.judge("func FF", rows, ["c setup"])
     assert "optimistic by 7.0" in failures[0]
     assert "not in the model" in failures[1]
     assert "pessimistic by 20.0" in failures[2]
 
 
 def test_check_missing_from_the_model_fails():
-    failures = check.judge("SS", [], ["s_axis_tvalid setup"])
-    assert failures == ["SS s_axis_tvalid setup: timed flat, not in the model"]
+    failures = check.judge("shift SS", [], ["s_axis_tvalid setup"])
+    assert failures == ["shift SS s_axis_tvalid setup: timed flat, not in the model"]
 
 
 def test_report_ends_in_the_verdict():
     flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"], slacks(a=(100.0, 50.0)))
     good = (["model", "procyon_tile_SS.lib", "late", "282.7", "early", "245.5"], slacks(a=(100.5, 49.5)))
     bad = (good[0], slacks(a=(120.0, 50.0)))
-    text, failures = check.report({"SS": (flat, good)})
+    text, failures = check.report({("func", "SS"): (flat, good)})
     assert failures == [] and text.rstrip().endswith("MODEL CHECK PASS")
-    text, failures = check.report({"SS": (flat, bad)})
-    assert len(failures) == 1 and text.rstrip().endswith("MODEL CHECK FAIL")
+    text, failures = check.report({("func", "SS"): (flat, good), ("shift", "SS"): (flat, bad)})
+    assert failures == ["shift SS setup a: model 120.0 ps, flat 100.0 ps, optimistic by 20.0"]
+    assert text.rstrip().endswith("MODEL CHECK FAIL")
+
+
+def test_report_gives_figures_per_mode_and_corner():
+    flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"], slacks(a=(100.0, 50.0)))
+    model = (["model", "procyon_tile_FF.lib", "late", "282.7", "early", "245.5"], slacks(a=(99.0, 48.0)))
+    text, _ = check.report({(mode, corner): (flat, model) for mode in ("func", "shift") for corner in ("SS", "FF")})
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            assert f"Mode {mode}, corner {corner}:" in text
+            assert any(line.split()[:4] == [mode, corner, "input", "hold"] for line in text.splitlines())
+
+
+def test_failures_are_listed_for_every_mode_and_corner():
+    flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"],
+            slacks(**{f"p{n}": (100.0, 50.0) for n in range(20)}))
+    bad = (["model", "procyon_tile_SS.lib", "late", "282.7", "early", "245.5"],
+           slacks(**{f"p{n}": (100.0, 60.0) for n in range(20)}))
+    text, failures = check.report({("func", "FF"): (flat, bad), ("shift", "FF"): (flat, bad)})
+    assert len(failures) == 40
+    lines = text.splitlines()
+    for mode in ("func", "shift"):
+        assert sum(line.startswith(f"FAIL: {mode} FF hold") for line in lines) == check.SHOWN
+        assert f"FAIL: {mode} FF ... {20 - check.SHOWN} more" in lines
