@@ -12,19 +12,28 @@ set changed [split [string trim [read [open $build/reports/3_place.nets]]] \n]
 
 # ---------------------------------------------------------------- global route
 
-# The incremental router takes up the nets that change in its session, so
-# each changed net loses its wires and one pin is reconnected inside it.
+# The incremental router takes up only the nets that change in its own
+# session, and a net made in an earlier session gets no guide. Each changed
+# net is therefore made again here under its own name, with its pins, its
+# type and any non-default rule, and its old wires go with it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 foreach name $changed {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set net   [$block findNet $name]
+    set fresh [odb::dbNet_create $block ${name}_eco1]
+    $fresh setSigType [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        $fresh setNonDefaultRule $rule
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    foreach iterm [$net getITerms] {
+        $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
 }
 global_route -end_incremental -congestion_report_file $build/reports/4_route.congestion
 puts "nets rerouted: [llength $changed]"
@@ -36,8 +45,17 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
-if {![design_is_routed]} {
-    error "unrouted nets after the ECO's detailed route"
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] || ![design_is_routed]} {
+    write_db $build/4_route_unrouted.odb
+    error "unrouted nets after the ECO's detailed route: [llength $unrouted] without wires, [lrange $unrouted 0 40]"
 }
 global_connect
 
