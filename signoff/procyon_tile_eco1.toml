@@ -51,3 +51,41 @@ built     = "build/eco1/views/*.lib"
 [frozen]
 start = "build/final/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+# Gates the patch sweeps (build/eco1/logs/1_patch.log, "swept"): the tie
+# cell and the two gates that gave the completion packet's bit 22 its
+# constant in the drain reader, and the two gates of each of the eight
+# output FIFO entries' old bit 22 select
+except = [
+    "drain_reader._1687_",
+    "drain_reader._1687__41",
+    "drain_reader._1688_",
+    "stream_out._6994_",
+    "stream_out._6995_",
+    "stream_out._7281_",
+    "stream_out._7282_",
+    "stream_out._7569_",
+    "stream_out._7570_",
+    "stream_out._7856_",
+    "stream_out._7857_",
+    "stream_out._8145_",
+    "stream_out._8146_",
+    "stream_out._8432_",
+    "stream_out._8433_",
+    "stream_out._8720_",
+    "stream_out._8721_",
+    "stream_out._9007_",
+    "stream_out._9008_",
+]
+reason = "the patch replaces the fan-in cones of bit 22 of the output FIFO entries, which held release 1.0's constant error flag 6, and these released gates drive nothing after it (swept in 1_patch.log)"
+
+# ---------------------------------------------------------------- goals
+# Estimates made before the first routed ECO: the patch's 396 cells and up
+# to about a hundred repair buffers; its 631 changed nets, the repair's
+# nets and the neighbours that the detailed router moves.
+[[goal]]
+figure = "cells_added"
+max    = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
