@@ -40,10 +40,28 @@ puts "nets rerouted: [llength $changed]"
 
 # ---------------------------------------------------------------- detailed route
 
-detailed_route \
-    -output_drc $build/reports/4_route.drc \
-    -droute_end_iter 64 \
-    -verbose 1
+# The router reroutes neighbours of the changed nets too, and may then stop
+# on a released pin that it gave no access point (DRT-1231). That pin's net
+# loses its wires and the route runs again, up to six times.
+set retries 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $build/reports/4_route.drc \
+            -droute_end_iter 64 \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    if {$retries == 6 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst pin]} {
+        error $message
+    }
+    set net [[[$block findInst $inst] findITerm $pin] getNet]
+    odb::dbWire_destroy [$net getWire]
+    puts "no access point on $inst/$pin: net [$net getName] rerouted as well"
+    incr retries
+}
 
 set unrouted {}
 foreach net [$block getNets] {
