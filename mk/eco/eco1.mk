@@ -107,9 +107,19 @@ $(ECO1_BUILD)/3_place.odb: $(ECO1_BUILD)/3_place.inputs
 $(ECO1_BUILD)/4_route.inputs: $(ECO1_BUILD)/3_place.odb $(ECO1_SCRIPTS)/4_route.tcl FORCE
 	$(hash_inputs)
 
+# A stage that stops on a released pin without an access point records its
+# net and runs again from its start, up to four times (4_route.tcl).
+define eco1_access_retry
+	rm -f $@ $(ECO1_BUILD)/reports/$(1).access
+	for try in 1 2 3 4; do \
+	    if $(2) 2>&1 | tee $(ECO1_BUILD)/logs/$(1).log; then exit 0; fi; \
+	    grep -q "^ACCESS RETRY" $(ECO1_BUILD)/logs/$(1).log || exit 1; \
+	    cp $(ECO1_BUILD)/logs/$(1).log $(ECO1_BUILD)/logs/$(1)_try$$try.log; \
+	done; exit 1
+endef
+
 $(ECO1_BUILD)/4_route.odb: $(ECO1_BUILD)/4_route.inputs
-	rm -f $@
-	$(ECO1_OPENROAD) $(ECO1_SCRIPTS)/4_route.tcl 2>&1 | tee $(ECO1_BUILD)/logs/4_route.log
+	$(call eco1_access_retry,4_route,$(ECO1_OPENROAD) $(ECO1_SCRIPTS)/4_route.tcl)
 
 # The repair reads its routed layout's parasitics, extracted in a session
 # of their own.
@@ -118,10 +128,9 @@ $(ECO1_BUILD)/5_repair.inputs: $(ECO1_BUILD)/4_route.odb $(ECO1_SCRIPTS)/5_repai
 	$(hash_inputs)
 
 $(ECO1_BUILD)/5_repair.odb: $(ECO1_BUILD)/5_repair.inputs
-	rm -f $@
 	DATABASE=$(ECO1_BUILD)/4_route.odb SPEF=$(ECO1_BUILD)/4_route.spef \
 	    $(ECO1_OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_BUILD)/logs/5_repair_extract.log
-	$(ECO1_OPENROAD) $(ECO1_SCRIPTS)/5_repair.tcl 2>&1 | tee $(ECO1_BUILD)/logs/5_repair.log
+	$(call eco1_access_retry,5_repair,$(ECO1_OPENROAD) $(ECO1_SCRIPTS)/5_repair.tcl)
 
 $(ECO1_BUILD)/6_final.inputs: $(ECO1_BUILD)/5_repair.odb $(ECO1_SCRIPTS)/6_final.tcl FORCE
 	$(hash_inputs)

@@ -10,6 +10,13 @@ open_stage 3_place
 set block   [ord::get_db_block]
 set changed [split [string trim [read [open $build/reports/3_place.nets]]] \n]
 
+# Released nets whose pins an earlier try of this stage left without an
+# access point (see below) are rerouted with the changed ones.
+set access_file $build/reports/4_route.access
+if {[file exists $access_file]} {
+    lappend changed {*}[split [string trim [read [open $access_file]]] \n]
+}
+
 # ---------------------------------------------------------------- global route
 
 # The incremental router takes up only the nets that change in its own
@@ -42,25 +49,30 @@ puts "nets rerouted: [llength $changed]"
 
 # The router reroutes neighbours of the changed nets too, and may then stop
 # on a released pin that it gave no access point (DRT-1231). That pin's net
-# loses its wires and the route runs again, up to six times.
-set retries 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $build/reports/4_route.drc \
-            -droute_end_iter 64 \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$retries == 6 || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst pin]} {
-        error $message
+# is added to the access file and the stage fails, and make runs it again
+# from its start with that net rerouted from the outset.
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -output_drc $build/reports/4_route.drc \
+        -droute_end_iter 64 \
+        -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst pin]} {
+        set net [[[$block findInst $inst] findITerm $pin] getNet]
+        set out [open $access_file a]
+        puts $out [$net getName]
+        close $out
+        puts "ACCESS RETRY: no access point on $inst/$pin, net [$net getName] added to $access_file"
     }
-    set net [[[$block findInst $inst] findITerm $pin] getNet]
-    odb::dbWire_destroy [$net getWire]
-    puts "no access point on $inst/$pin: net [$net getName] rerouted as well"
-    incr retries
+    error $message
+}
+
+set violations [llength [regexp -all -inline {violation type} [read [open $build/reports/4_route.drc]]]]
+if {$violations} {
+    error "$violations routing violations after the ECO's detailed route"
 }
 
 set unrouted {}

@@ -22,17 +22,17 @@ report_stage ${eco_stage}_before
 
 # ---------------------------------------------------------------- repair
 
-# Released cells are neither resized nor moved: they are dont_touch during
-# the repair, which buffers their nets instead, and locked while the new
-# cells are legalized.
+# Released cells keep their places and masters. The repair may resize one,
+# but such a resize is reverted before the legalization, in which every
+# released cell is locked so that only new cells move.
 set added [dict create]
 foreach name [split [string trim [read [open $build/reports/1_patch.cells]]] \n] {
     dict set added $name 1
 }
-set released {}
+set released [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added [$inst getName]]} {
-        lappend released $inst
+        dict set released [$inst getName] [$inst getMaster]
     }
 }
 
@@ -60,17 +60,24 @@ proc signatures {} {
 set before [signatures]
 
 global_route -start_incremental
-foreach inst $released {
-    $inst setDoNotTouch 1
-}
 repair_setup_and_hold 5 5 5
-foreach inst $released {
-    $inst setDoNotTouch 0
+
+set reverted 0
+set locked {}
+dict for {name master} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[$inst getMaster] ne $master} {
+        puts "resize of released cell $name to [[$inst getMaster] getName] reverted"
+        $inst swapMaster $master
+        incr reverted
+    }
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
-puts "released cells locked: [llength $released]"
+puts "released cells locked: [llength $locked], resizes reverted: $reverted"
 detailed_placement
-foreach inst $released {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
@@ -90,12 +97,42 @@ puts "nets to reroute: $changed"
 
 global_route -end_incremental -congestion_report_file $build/reports/$eco_stage.congestion
 
+# As in 4_route.tcl, a released pin left without an access point is
+# recorded and make runs the stage again with its net rerouted.
+set access_file $build/reports/$eco_stage.access
+if {[file exists $access_file]} {
+    foreach name [split [string trim [read [open $access_file]]] \n] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
 # With nothing changed the routed wires stand as they are.
 if {$changed} {
-    detailed_route \
-        -output_drc $build/reports/$eco_stage.drc \
-        -droute_end_iter 64 \
-        -verbose 1
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $build/reports/$eco_stage.drc \
+            -droute_end_iter 64 \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        if {[regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $log -> inst pin]} {
+            set net [[[$block findInst $inst] findITerm $pin] getNet]
+            set out [open $access_file a]
+            puts $out [$net getName]
+            close $out
+            puts "ACCESS RETRY: no access point on $inst/$pin, net [$net getName] added to $access_file"
+        }
+        error $message
+    }
+    set violations [llength [regexp -all -inline {violation type} [read [open $build/reports/$eco_stage.drc]]]]
+    if {$violations} {
+        error "$violations routing violations after the repair's detailed route"
+    }
 }
 
 if {![design_is_routed]} {
