@@ -164,11 +164,11 @@ before.
 |       |          | fails.                                         | ECO configuration's ``[[rebuilt]]``  | release 1.1)               |
 |       |          |                                                | entries.                             |                            |
 +-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
-| E4    | medium   | The ECO repair resizes released cells and      | Released cells are held from         | the ECO sign-off's         |
-|       |          | locks only cells whose master is unchanged, so | resizing during the repair and       | ``frozen`` check, with its |
+| E4    | medium   | The ECO repair resizes released cells and      | A resize of a released cell is       | the ECO sign-off's         |
+|       |          | locks only cells whose master is unchanged, so | reverted, and every released cell is | ``frozen`` check, with its |
 |       |          | a resized driver is shifted by detailed        | locked around every detailed         | figures in the run record  |
-|       |          | placement, and ``[frozen]`` placement fails on | placement; any released cell that    |                            |
-|       |          | a cell that no exception names.                | still moves or is resized is listed  |                            |
+|       |          | placement, and ``[frozen]`` placement fails on | placement; any released cell that    | (run 015: 0 resized, 0     |
+|       |          | a cell that no exception names.                | still moves or is resized is listed  | moved)                     |
 |       |          |                                                | under ``except`` with its reason.    |                            |
 +-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
 | E5    | low      | The zero-word drain right after a loop whose   | The flag path takes no extra         | test=saturation (last act  |
@@ -185,13 +185,17 @@ before.
 
 The checks in the table that are not bench runs are listed below.
 
-=========================  ===================================================
-Check                      Content
-=========================  ===================================================
-``make model``             Murphi model of the load path
-``make model-test``        unit tests of the Python reference model
-``make fourstate``         four-state simulation, with no unknown control
-                           output after reset
-``signoff run --early``    constraints and taps of the placed design, in CI
-runs/                      records of the placed and routed runs
-=========================  ===================================================
+===========================  ===================================================
+Check                        Content
+===========================  ===================================================
+``make model``               Murphi model of the load path
+``make model-test``          unit tests of the Python reference model
+``make fourstate``           four-state simulation, with no unknown control
+                             output after reset
+``signoff run --early``      constraints and taps of the placed design, in CI
+``make eco1-model-test``     unit tests of the patched reference model
+``make eco1-final-checks``   SLVT share, chain ends, scan flush and model check
+                             on the ECO's layout
+``make eco1-signoff``        the ECO's full sign-off and its own final checks
+runs/                        records of the placed and routed runs
+===========================  ===================================================

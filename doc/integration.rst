@@ -14,7 +14,8 @@ off on its own against the port budgets of section 6.
 
 The measured figures come from run 014, release 1.0 (``runs/014_release_1_0.rst``),
 and every such figure stands in a table column marked with the run number
-(014), so that a later run can replace the column.
+(014), so that a later run can replace the column. Section 10 gives what
+release 1.1 (run 015) changes.
 
 
 1 Macro
@@ -479,3 +480,91 @@ Power of the cells                activity of a zero-delay simulation of        
 The DRC deck of sign-off judges 65 of the tile's 325 windows in a draw.
 Its draw on the layout of run 014 found no marker, nor did three draws on
 the layout of run 012, and windows that no draw reached are not judged.
+
+
+10 Release 1.1
+==============
+
+Release 1.1 is release 1.0's layout with ECO 1, the saturation flag (block
+specification, section 12). The macro's outline, pins, pin order, supply
+and keep-out are those of release 1.0, and so are the port budgets, modes
+and reset. This section gives what changes for the top, with figures from
+run 015 (``runs/015_release_1_1.rst``).
+
+10.1 Completion packet
+----------------------
+
+Bit 22 of the completion packet, error flag bit 6, is set when a slot
+result saturated since the previous completion packet (interface
+specification, section 4). Release 1.0 returns zero there. No other bit of
+either stream changes, and software that ignores bit 6 sees no difference.
+
+10.2 Scan chains
+----------------
+
+The 13 new scan flops join 13 chains, one each, so that the chains hold
+8,219 flops, five of 513 and eleven of 514. A chain of 513 returns the
+complement of the pattern shifted in, and a chain of 514 returns it
+unchanged, so chains 4 to 7 and 9 to 15 no longer invert. Each chain still
+starts and ends on the same free-running flop as in release 1.0. The
+chain lengths are given below.
+
+=====  ============  ============  ================================================
+Chain  Flops (014)   Flops (015)   New flop
+=====  ============  ============  ================================================
+0      512           513           ``g_slot[2].slot/saturated``
+1      513           513
+2      513           513
+3      513           513
+4      513           514           ``g_slot[5].slot/accumulator_moved``
+5      513           514           ``g_slot[2].slot/accumulator_moved``
+6      513           514           ``packet_decode/error_flags[6]``
+7      513           514           ``g_slot[0].slot/accumulator_moved``
+8      512           513           ``g_slot[0].slot/saturated``
+9      513           514           ``g_slot[1].slot/saturated``
+10     513           514           ``g_slot[1].slot/accumulator_moved``
+11     513           514           ``g_slot[4].slot/accumulator_moved``
+12     513           514           ``g_slot[3].slot/saturated``
+13     513           514           ``g_slot[3].slot/accumulator_moved``
+14     513           514           ``g_slot[4].slot/saturated``
+15     513           514           ``g_slot[5].slot/saturated``
+=====  ============  ============  ================================================
+
+Test patterns must be generated from release 1.1's netlist.
+
+10.3 Views
+----------
+
+``make eco1-views`` builds the views of release 1.1 from the ECO's final
+database into ``build/eco1/views/``, with the same scripts and checks as
+release 1.0's. The LEF and Liberty of release 1.1 are committed under
+``eco1/lef/`` and ``eco1/lib/`` and named only by the ECO's sign-off
+configuration, so that ``lef/`` and ``lib/`` keep release 1.0's views and
+each release's ``rebuilt`` check finds exactly its own.
+
+10.4 Figures
+------------
+
+The figures of section 3, 6 and 8 that moved are given below.
+
+==================================  ==============  ==============
+Figure                              Release 1.0     Release 1.1
+                                    (014)           (015)
+==================================  ==============  ==============
+Registers on ``clk``                8,206           8,219
+Clock pins                          8,216           8,229
+Mean register arrival, SS           264.8 ps        265.2 ps
+Mean register arrival, TT           196.7 ps        197.0 ps
+Mean register arrival, FF           158.6 ps        158.9 ps
+Port registers from mean, SS        12.9 ps         13.1 ps
+Clock-pin slew at TT                36.7 ps         56.3 ps
+Setup WNS at SS, ``func``           +47.5 ps        +43.4 ps
+Hold WNS at FF                      +5.0 ps         +5.1 ps
+Power at TT                         101.5 mW        101.6 mW
+Static IR drop, worst rail          2.31%           2.31%
+==================================  ==============  ==============
+
+The port budgets of section 6 are unchanged, and so are the macro's pins,
+so the LEF of release 1.1 equals release 1.0's. The model check of release
+1.1's Liberty models against its flat layout passed in both modes at SS and
+FF (run 015).

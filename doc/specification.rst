@@ -746,9 +746,12 @@ FIFO registers) have their fan-in cones copied into the final database:
 registers keep their names, and gates and nets get new names. Gates that
 then drive nothing are removed. The new cells are legalized with every
 released cell locked, and only the nets whose pins changed are rerouted.
-Timing is repaired on the extracted layout with every released cell held
-from resizing, so that the repair buffers their nets instead, and locked
-while the new cells are legalized. Fill and the GDS follow. Each step is a
-stage that saves its database in ``build/eco1/``. The simulation only
+Timing is repaired on the extracted layout as in release 1.0. A resize of a
+released cell is reverted, and every released cell is locked while the new
+cells are legalized, so that no released cell moves or changes its master.
+Fill and the GDS follow. Each step is a stage that saves its database in
+``build/eco1/``. Where the router leaves a released pin without an access
+point (DRT-1231), the stage records that pin's net and make runs the stage
+again from its start with the net rerouted as well. The simulation only
 selects the cones to copy: the equivalence of the final netlist with the
 patched RTL is proved by sign-off.

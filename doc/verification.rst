@@ -259,3 +259,10 @@ The survivor is release 1.0's held drain path of section 3. Seeds 2 and 3
 gave 26 of 30 and 19 of 20, and 28 of 30 and 18 of 20; seed 3 drew slot 0's
 flag term stuck at 0, which was caught, and no survivor of either lies in
 the new logic.
+
+The ECO's sign-off in run 015 ran the twelve runs on the patched RTL, on
+the resynthesized patched netlist and on the ECO's final netlist
+(``gatesim``, 24 of 24 items), proved the final netlist equal to the
+resynthesized one and to the patched RTL with scan held off (``equiv``,
+``rtl``), and flushed all 16 chains of the ECO's netlist in its own final
+checks.

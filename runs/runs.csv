@@ -20,3 +20,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012_release,clean checkout of 84c8c88 (make signoff),6_final signoff PASS,+38.6,0,+4.9,0,0,8859.2,67325
 013_scan_order,clean checkout of f090eff beside the locked folder (make signoff),6_final signoff FAIL (hold FF -7.8 ps; one endpoint),+47.4,0,-7.8,0,0,8566.9,64483
 014_release_1_0,clean checkout of 1e0e3ef beside the locked folder moved to c451231 (make signoff and --release),6_final signoff PASS,+47.5,0,+5.0,0,0,8567.5,64490
+015_release_1_1,clean checkout of 6f6325c beside the locked folder moved to cd4ac44 (make signoff; make eco1-signoff --record and --release),eco1 6_final signoff PASS,+43.4,0,+5.1,0,0,8607.1,64882

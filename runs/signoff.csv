@@ -13,3 +13,17 @@ procyon_tile,setup_slack_ns,0.047465
 procyon_tile,synth_cells,63905
 procyon_tile,timed_endpoints,34646
 procyon_tile,wire_length_um,443787
+procyon_tile_eco1,bench_cycles,2493
+procyon_tile_eco1,bench_ii1_iters_per_cycle,1
+procyon_tile_eco1,cell_area_um2,8607.08
+procyon_tile_eco1,core_area_um2,30583.6
+procyon_tile_eco1,die_area_um2,31389.6
+procyon_tile_eco1,excepted_endpoints,0
+procyon_tile_eco1,exceptions,2
+procyon_tile_eco1,hold_slack_ns,0.005092
+procyon_tile_eco1,period_ns,0.941
+procyon_tile_eco1,power_mw,101.58
+procyon_tile_eco1,setup_slack_ns,0.043436
+procyon_tile_eco1,synth_cells,63901
+procyon_tile_eco1,timed_endpoints,34698
+procyon_tile_eco1,wire_length_um,448254

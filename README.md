@@ -30,29 +30,74 @@ purple: reorder control; orange: bank request logic and crossbars; cyan:
 stream interface, fill and drain; olive: schedule, constants and store
 lanes). Placement has not changed since.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`: the tree of commit c451231 with
-the figures that its `--record` run wrote to `runs/signoff.csv`, this README
-and the records of the run. Its layout was built by
-`make signoff THREADS=8` from a clean checkout of commit 1e0e3ef beside the
-locked folder (run 014, `runs/014_release_1_0.rst`). The commits from
-1e0e3ef to c451231 change no input of the flow's stages: they guard the
-Liberty models against the clock pin's lumped load, fix the damaged copy of
-the chain-end check, and add the committed LEF and Liberty. In that
-checkout, moved to c451231, `make views` rebuilt the Liberty models, and
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt no stage and ended
-in **SIGNOFF PASS**: 30 checks passed in both modes (`func` and `shift`) at
-SS, TT and FF. Lock compared the project with the locked folder, rebuilt
-found the committed LEF and Liberty equal to the built ones, and goals
-judged `die_area_um2` and the throughput. `signoff run
-signoff/procyon_tile.toml --release` on the same build ended in **SIGNOFF
-PASS** with 31 checks passed (record among them) and nothing open, and
-`make views` then found every view up to date. The project's own final
-checks, the model check among them, passed. `signoff/pending` holds no row.
-The tagged commit differs from c451231 in documents, the overview picture
-and `runs/signoff.csv` (as the `--record` run wrote it) only, so that a
-checkout of the tag also passes `record`.
+Two releases stand in this repository. The repository carries no tags, so
+each is named by its commit.
+
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in run 015 |
+| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015) |
+
+Release 1.0 is built by `make signoff`, and its RTL, scripts and
+constraints are unchanged in release 1.1. Release 1.1 is built by `make
+eco1-signoff`, which runs release 1.0's stages, then the ECO on release
+1.0's final database, the ECO's views, the sign-off command with
+`signoff/procyon_tile_eco1.toml`, and the project's own final checks on the
+ECO's layout. The ECO's changes to the RTL, model, testbench and vectors
+are patches in `eco/eco1/`, applied by make to a copy in `build/eco1/src/`
+(`doc/specification.rst` section 12).
+
+### Release 1.1
+
+Run 015 (`runs/015_release_1_1.rst`) started from a clean clone of
+6f6325c beside the locked folder with an empty build folder. `make signoff
+THREADS=8` rebuilt release 1.0 in 1 h 33 min on this machine, and every one
+of the 16 recorded figures equalled run 014's. The clone was then moved
+through the ECO's commits, none of which changes an input of release 1.0's
+stages. `make eco1-signoff` ran the ECO on release 1.0's final database in
+about 80 min and built its views, which were committed unchanged as
+cd4ac44. In the clone at cd4ac44, with nothing rebuilt:
+
+- `make signoff THREADS=6` (release 1.0): **SIGNOFF PASS**, 31 checks
+  passed, `lock` and `record` among them, and the own final checks passed;
+- `make eco1-signoff THREADS=8 SIGNOFF_FLAGS=--record`: **SIGNOFF PASS**,
+  30 checks passed (`frozen` and `goals` among them), and the own final
+  checks on the ECO's layout passed (SLVT share, scan flush of all 16
+  chains, chain ends, model check in both modes);
+- `signoff run signoff/procyon_tile_eco1.toml --release`: **SIGNOFF PASS**, 31 checks
+  passed, `record` among them, and nothing open.
+
+Release 1.1's figures, from run 015 (release 1.0's in brackets): setup WNS
++43.4 ps at SS (+47.5), +190.2 at TT, +252.5 at FF, `shift` +1.90 ns;
+hold +13.3 ps at SS (+13.5), +9.4 at TT, +5.1 at FF (+5.0), both modes;
+TNS 0 everywhere. The ECO added 411 cells (goal at most 500), removed 19,
+resized and moved none, and rerouted 840 nets (goal at most 1,500); 15 of
+the added cells are repair buffers. 64,882 cells, 8,219 registers, 101.6 mW,
+IR 2.31%, DRC 0 and LVS 7 of 7. The chains hold 513 flops (chains 0 to 3
+and 8) or 514 (the other eleven).
+
+![ECO 1 on the layout](doc/images/procyon_tile_eco1.png)
+
+ECO 1 on release 1.0's layout (run 015, `make eco1-image`): the 411 added
+cells in red, the 19 removed in black, and the wires of the 840 rerouted
+nets in blue, over the released cells (light grey) and macros (dark grey).
+
+### Release 1.0
+
+Release 1.0's layout was first built by `make signoff THREADS=8` from a
+clean checkout of commit 1e0e3ef beside the locked folder (run 014,
+`runs/014_release_1_0.rst`). The commits from 1e0e3ef to c451231 change no
+input of the flow's stages: they guard the Liberty models against the clock
+pin's lumped load, fix the damaged copy of the chain-end check, and add the
+committed LEF and Liberty. In that checkout, moved to c451231, `make
+signoff THREADS=8 SIGNOFF_FLAGS=--record` rebuilt no stage and ended in
+**SIGNOFF PASS** with 30 checks passed, and `signoff run
+signoff/procyon_tile.toml --release` ended in **SIGNOFF PASS** with 31
+checks passed and nothing open. Commit 6f6325c holds that tree with the
+figures of its `--record` run in `runs/signoff.csv`. Run 015 rebuilt it
+from an empty build folder and found all 16 recorded figures equal.
 
 ## Targets and results
 
@@ -103,45 +148,64 @@ power, clock and time the macro.
 
 ## Status
 
-Closed: the specification, interface and review documents (R1 to R15,
-each with its test or run); the load-path Murphi models; the reference
-model and its 70 unit tests; the full-size RTL (NSLOTS = 6), frozen; the
-testbench, eleven runs passing on the RTL and on both netlists; the
-four-state check; constraints for `func` and `shift`; the flow from
+Closed in release 1.0: the specification, interface and review documents
+(R1 to R15, each with its test or run); the load-path Murphi models; the
+reference model and its 70 unit tests; the full-size RTL (NSLOTS = 6),
+frozen; the testbench, eleven runs passing on the RTL and on both netlists;
+the four-state check; constraints for `func` and `shift`; the flow from
 synthesis through scan stitching, clock tree, routing, the two routed ECO
 stages, fill and GDS; scan chains that end on free-running flops at their
 pins and run in order of clock arrival; the hand-off views and the model
-check; `make signoff` and the release run ending in SIGNOFF PASS with the
-lock compared; the own final checks; CI with coverage.
+check, now in both modes, with committed damage that the LEF, SDC and model
+checks must reject; `make signoff` ending in SIGNOFF PASS with the lock
+compared; the own final checks; CI with coverage.
+
+Closed in release 1.1: error flag bit 6 in the interface specification,
+with its rule and reason; the ECO's patches to the RTL, model, testbench
+and vectors, with the twelfth run `test=saturation` (E1 and E5 among its
+steps) passing on the RTL and both netlists, and in CI; coverage and
+mutants on the patched RTL; the scripted ECO stages from release 1.0's
+final database to GDS; the ECO's views under `eco1/`; its own sign-off
+configuration with `[frozen]` and goals; the review findings E1 to E5, each
+with its test or run (`doc/design_review.rst`); the integration notes for
+release 1.1 (`doc/integration.rst` section 10).
 
 Open, and weaknesses found along the way:
 
-- Hold at FF is the thinnest margin (+5.0 ps). The ECO repairs to
-  5 ps on extracted parasitics, and the second ECO stage exists because
-  the first one repairs before its own clock edits are routed (run 013).
-- The clock tree spreads 123.1 ps at SS between the earliest and
-  latest registers (115.3 ps in run 012). Moving late clock gates up the
-  tree took the late gated groups in, but one level is 31 to 44 ps, and
-  the latest registers are now the three that the ECO's slew split of a
+- Hold at FF is the thinnest margin (+5.0 ps in release 1.0, +5.1 in
+  release 1.1). The ECO stages repair to 5 ps on extracted parasitics.
+- The clock tree spreads 123.1 ps at SS between the earliest and latest
+  registers in release 1.0 (115.3 ps in run 012). Moving late clock gates
+  up the tree took the late gated groups in, but one level is 31 to 44 ps,
+  and the latest registers are the three that the ECO's slew split of a
   slot 2 leaf moved to a new buffer. The split belongs in the tree stage.
+- Release 1.1 hangs its 13 new flops on existing clock leaves without
+  rebuffering them: the clock-pin slew rose from 36.7 to 56.3 ps at TT
+  (60 ps allowed) and the insertion spread over every clock pin from 155.5
+  to 167.9 ps at SS.
+- The router of the ECO can leave a released pin without an access point
+  (DRT-1231); the route stages then record the net and make reruns the
+  stage, which cost one extra try of 17 min in run 015.
 - Each chain's first and last links climb from a free-running end flop to
   the latest flop of its strip and back, so those 32 shift paths still
-  take hold buffers.
-- The DRC deck judges 65 of the die's 325 windows in a run, as the
-  sign-off command draws them; windows that no draw reached are not
-  judged.
+  take hold buffers, and several of the ECO's new flops sit next to a
+  chain end.
+- The DRC deck judges the windows that the sign-off command draws; windows
+  that no draw reached are not judged.
 - Timing through the macros rests on their typical-only Liberty views with
   a 10% derate, and macro power on the stated 4 mW and 2 mW: both are
   estimates, and so are the Liberty models of the tile.
 - The timing models carry a 6 ps guard for the lumped clock-pin load, so
-  they are pessimistic by up to 3.6 ps on some checks. The
-  model check covers `func` mode; `shift` mode's interface paths (4 ns)
-  are compared by no script.
-- The views' own checks (LEF pins and size, hand-off SDC slacks) fail on a
-  bad input, as tried by hand, but have no committed rejected copy.
-- The placed size is 64,490 cells against the planned 50,000, and no
-  slot count reaches 50,000: the logic outside the slots is about 50,000
-  cells by itself (`doc/specification.rst` section 1.3).
+  they are pessimistic by up to 3.6 ps on some checks.
+- The damaged copies of the SLVT and chain-end checks are made from
+  release 1.0's layout; on release 1.1 those checks are run, and their
+  rejects are not.
+- A flag raised in the very cycle that a completion packet is queued
+  cannot be set up from the ports; E5's case, one cycle earlier, is tested.
+- The placed size is 64,490 cells (64,882 in release 1.1) against the
+  planned 50,000, and no slot count reaches 50,000: the logic outside the
+  slots is about 50,000 cells by itself (`doc/specification.rst` section
+  1.3).
 - The outline follows the 46% rule, and the west and east ends of the core
   beyond the outer banks hold little logic: the outer bank channels are 3%
   full against 53% for the inner ones.
@@ -157,7 +221,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests and the view-check's unit tests, regenerates
 the bench vectors and compares them with the committed ones, runs `signoff`
-on the lock, the design, the testbench, the coverage and the mutants, runs
+on the lock, the design, the testbench, the coverage and the mutants, does
+the same for release 1.1's patched model, vectors and bench, runs
 the four-state check and its planted fault, takes the flow through
 synthesis, floorplan and placement with its gate checks, runs early
 sign-off on the placed database, and holds the placed design to the
@@ -172,8 +237,13 @@ floorplan targets. Other targets:
 | `make groute`, `make route`, `make eco`, `make gds` | clock tree and global route, detailed route, the two ECO stages on the routed layout, fill and GDS |
 | `make views` | the hand-off views from the final database; `make views-update` copies the LEF and Liberty to `lef/` and `lib/` |
 | `make model-check` | the Liberty models against flat timing at SS and FF; `make model-check-rejects` must see a wrong-corner model fail |
-| `make signoff` | all stages to GDS, the views, the full `signoff` run and the project's own final checks (2 h 29 min with 8 threads in run 014, 2 h 4 min of it to the views; outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make final-checks` | the own final checks alone: SLVT share, utilization, clock insertion and skew, floorplan and chain ends, scan flush, model check, each with its rejected copy |
+| `make signoff` | all stages of release 1.0 to GDS, the views, the full `signoff` run and the project's own final checks (1 h 38 min to the views with 8 threads in run 015, 2 h 4 min in run 014, on different machines; outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make final-checks` | the own final checks alone: SLVT share, utilization, clock insertion and skew, floorplan and chain ends, scan flush, model check in both modes, LEF and SDC checks, each with its rejected copy |
+| `make eco1-src`, `make eco1-model-test`, `make eco1-cases`, `make eco1-lock-bench` | release 1.1's patched sources in `build/eco1/src/`, its model tests, its vectors regenerated and compared, and its bench under sign-off (in CI) |
+| `make eco1` | ECO 1 on release 1.0's final database, each stage saved in `build/eco1/`, to `build/eco1/final/6_final.gds` |
+| `make eco1-views`, `make eco1-views-update` | release 1.1's views in `build/eco1/views/`, and their LEF and Liberty copied to `eco1/lef/` and `eco1/lib/` |
+| `make eco1-signoff` | release 1.0's stages, the ECO, its views, `signoff` with `signoff/procyon_tile_eco1.toml` and the own final checks on the ECO's layout (about 80 min after release 1.0's stages in run 015; outside CI) |
+| `make eco1-image` | the picture of the ECO's changed cells and wires |
 | `make overview-image`, `make routed-image`, `make layout-image` | the layout picture above, the routed picture with the supply mesh, and a placement picture by unit |
 
 Required tools: the machine's `signoff` command (the project's sign-off;
