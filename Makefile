@@ -18,6 +18,9 @@ include $(sort $(wildcard mk/*.mk))
 # ECOs build on the release's stages, so they come after them.
 include $(sort $(wildcard mk/eco/*.mk))
 
+# The speed grades start from the ECO's patched sources.
+include $(sort $(wildcard mk/grade/*.mk))
+
 # ---------------------------------------------------------------- model check
 model:
 	$(MAKE) -C model/loadpath model
@@ -34,4 +37,16 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out build/signoff_coverage
 
 # ---------------------------------------------------------------- continuous integration
-check: model-test views-test cases lock-bench eco1-model-test eco1-cases eco1-lock-bench mutants coverage fourstate fourstate-fault place early floorplan-check floorplan-check-rejects
+
+# Release 1.0's flow and the grade's run side by side, each with its
+# gate checks, early sign-off and floorplan check on the placed database.
+.PHONY: check-release-flow check-g1125-flow
+check: model-test views-test cases lock-bench eco1-model-test eco1-cases eco1-lock-bench \
+       g1125-design-check g1125-design-rejects g1125-lock-bench mutants coverage fourstate fourstate-fault
+	$(MAKE) --no-print-directory -j2 check-release-flow check-g1125-flow
+
+check-release-flow:
+	$(MAKE) --no-print-directory place early floorplan-check floorplan-check-rejects
+
+check-g1125-flow:
+	$(MAKE) --no-print-directory g1125-place g1125-early g1125-floorplan-check g1125-floorplan-check-rejects
