@@ -74,7 +74,7 @@ G1125_RESULTS := $(G1125_BUILD)/orfs/results/asap7/procyon_tile/base
 G1125_ORFS     = timeout 3h $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(G1125_CONFIG) DONT_USE_CELLS='$(DONT_USE)'
 
-$(G1125_FLOW)/1_synth.inputs: $(G1125_SRC)/src.inputs $(G1125_SDC) g1125/config.mk flow/config.mk FORCE
+$(G1125_FLOW)/1_synth.inputs: $(G1125_SRC)/src.inputs $(G1125_SRC)/design.json $(G1125_SDC) g1125/config.mk flow/config.mk FORCE
 	$(hash_inputs)
 
 $(G1125_FLOW)/1_synth.odb: $(G1125_FLOW)/1_synth.inputs
