@@ -13,6 +13,13 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
 MODEL_CORNERS := SS FF
 
+# Each mode's flow SDC and clock period in ps. A speed grade passes its
+# own, and the view scripts fail where a period differs from its SDC's.
+VIEWS_SDC_func     ?= constraints/procyon_tile_func.sdc
+VIEWS_SDC_shift    ?= constraints/procyon_tile_shift.sdc
+VIEWS_PERIOD_func  ?= 941
+VIEWS_PERIOD_shift ?= 4000
+
 VIEWS_OPENROAD = timeout 20m openroad -no_init -exit -threads $(VIEWS_THREADS)
 VIEWS_STA      = timeout 20m sta -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 VIEWS_ENV      = VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_BUILD=$(VIEWS_BUILD)
@@ -71,14 +78,26 @@ $(VIEWS_LIBS): $(VIEWS_BUILD)/procyon_tile_%.lib: $(VIEWS_WORK)/driver_slews_%.s
 # ---------------------------------------------------------------- constraints
 
 # Each mode's SDC is written from the flow's on the database, then read in
-# sta on the hand-off netlist and parasitics.
-$(VIEWS_SDCS): $(VIEWS_BUILD)/procyon_tile_%.sdc: constraints/procyon_tile_%.sdc $(VIEWS_INPUTS) \
+# sta on the hand-off netlist and parasitics. The hash holds the flow SDC's
+# name and content and the period, so that a change of either variable
+# rewrites the hand-off copy.
+define views_sdc
+$(VIEWS_WORK)/sdc_$(1).inputs: $(VIEWS_SDC_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $$<; echo "period $(VIEWS_PERIOD_$(1))"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(VIEWS_BUILD)/procyon_tile_$(1).sdc: $(VIEWS_SDC_$(1)) $(VIEWS_WORK)/sdc_$(1).inputs $(VIEWS_INPUTS) \
         $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile.spef \
         flow/scripts/views/handoff_sdc.tcl flow/scripts/views/check_sdc.tcl $(VIEWS_TCL)
-	MODE=$* $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/scripts/views/handoff_sdc.tcl 2>&1 \
-	    | tee $(VIEWS_WORK)/handoff_sdc_$*.log || { rm -f $@; exit 1; }
-	MODE=$* $(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views/check_sdc.tcl 2>&1 \
-	    | tee $(VIEWS_WORK)/check_sdc_$*.log || { rm -f $@; exit 1; }
+	MODE=$(1) SDC=$(VIEWS_SDC_$(1)) PERIOD=$(VIEWS_PERIOD_$(1)) $(VIEWS_ENV) \
+	    $(VIEWS_OPENROAD) flow/scripts/views/handoff_sdc.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/handoff_sdc_$(1).log || { rm -f $$@; exit 1; }
+	MODE=$(1) PERIOD=$(VIEWS_PERIOD_$(1)) $(VIEWS_ENV) $(VIEWS_STA) flow/scripts/views/check_sdc.tcl 2>&1 \
+	    | tee $(VIEWS_WORK)/check_sdc_$(1).log || { rm -f $$@; exit 1; }
+endef
+
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode))))
 
 # ---------------------------------------------------------------- committed copies
 
@@ -102,16 +121,21 @@ final-checks: $(VIEWS_CHECKS)
 views-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/views
 
-model-check: $(VIEWS_BUILD)/procyon_tile.v $(foreach corner,$(MODEL_CORNERS),$(VIEWS_BUILD)/procyon_tile_$(corner).lib)
+VIEWS_FLOW_SDCS = $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_$(mode)))
+VIEWS_MODE_ARGS = $(foreach mode,$(VIEWS_MODES),--sdc $(mode)=$(VIEWS_SDC_$(mode)) \
+                                                --period $(mode)=$(VIEWS_PERIOD_$(mode)))
+
+model-check: $(VIEWS_BUILD)/procyon_tile.v $(foreach corner,$(MODEL_CORNERS),$(VIEWS_BUILD)/procyon_tile_$(corner).lib) \
+             $(VIEWS_FLOW_SDCS)
 	timeout 30m $(PYTHON) scripts/model_vs_flat.py --source $(VIEWS_SOURCE) --views $(VIEWS_BUILD) \
-	    --modes $(VIEWS_MODES) --corners $(MODEL_CORNERS) --threads $(VIEWS_THREADS) \
+	    --modes $(VIEWS_MODES) $(VIEWS_MODE_ARGS) --corners $(MODEL_CORNERS) --threads $(VIEWS_THREADS) \
 	    --out $(VIEWS_BUILD)/model_vs_flat.txt
 
 # Passes only when the check rejects the SS model in the FF comparison of
 # both modes, for the optimistic hold it gives at the outputs.
-model-check-rejects: $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile_SS.lib
+model-check-rejects: $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile_SS.lib $(VIEWS_FLOW_SDCS)
 	! timeout 30m $(PYTHON) scripts/model_vs_flat.py --source $(VIEWS_SOURCE) --views $(VIEWS_BUILD) \
-	    --modes $(VIEWS_MODES) --corners FF --model FF=$(VIEWS_BUILD)/procyon_tile_SS.lib \
+	    --modes $(VIEWS_MODES) $(VIEWS_MODE_ARGS) --corners FF --model FF=$(VIEWS_BUILD)/procyon_tile_SS.lib \
 	    --threads $(VIEWS_THREADS) --out $(VIEWS_BUILD)/model_vs_flat_rejects.txt \
 	    > $(VIEWS_WORK)/model_check_rejects.log 2>&1
 	grep -q "^FAIL: func FF hold .* optimistic by" $(VIEWS_BUILD)/model_vs_flat_rejects.txt
@@ -147,6 +171,6 @@ sdc-check-rejects: $(VIEWS_BUILD)/procyon_tile_func.sdc tests/views/bad/procyon_
 	ln -s $(abspath $(VIEWS_BUILD)/procyon_tile.v $(VIEWS_BUILD)/procyon_tile.spef) $(VIEWS_BAD_SDC)/
 	ln -s $(abspath $(VIEWS_WORK)/procyon_tile_func.slacks) $(VIEWS_BAD_SDC)/work/
 	$(VIEWS_PATCH) $< tests/views/bad/procyon_tile_func_sdc.patch > $(VIEWS_BAD_SDC)/procyon_tile_func.sdc
-	! MODE=func VIEWS_BUILD=$(VIEWS_BAD_SDC) $(VIEWS_STA) flow/scripts/views/check_sdc.tcl \
+	! MODE=func PERIOD=$(VIEWS_PERIOD_func) VIEWS_BUILD=$(VIEWS_BAD_SDC) $(VIEWS_STA) flow/scripts/views/check_sdc.tcl \
 	    > $(VIEWS_WORK)/sdc_check_rejects.log 2>&1
 	grep -q "^VIEWS FAIL: [0-9]* slacks differ from the flow's SDC" $(VIEWS_WORK)/sdc_check_rejects.log

@@ -68,11 +68,16 @@ if {$slvt_pct > 32.0} {
 
 # ---------------------------------------------------------------- clocks
 
+set sdc constraints/procyon_tile_func.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
 set ::clock_tree_built 1
-read_sdc constraints/procyon_tile_func.sdc
+read_sdc $sdc
 foreach corner {ss tt ff} {
     read_spef -corner $corner $spef
 }
+puts [format "%-28s %10.1f ps" clock_period [get_property [get_clocks clk] period]]
 
 foreach corner {ss tt ff} {
     sta::redirect_string_begin

@@ -12,6 +12,7 @@ import odb
 
 UTILIZATION     = 0.46
 ASPECT          = 2.0
+CORE_MARGIN     = 1.08
 IO_BAND         = 15.0
 CHANNEL         = 12.0
 PIN_HALO        = 0.5
@@ -36,13 +37,14 @@ def router_order():
 
 
 class Check:
-    def __init__(self, path):
+    def __init__(self, path, die=None):
         self.db = odb.dbDatabase.create()
         odb.read_db(self.db, path)
         self.block = self.db.getChip().getBlock()
         self.dbu = self.block.getDbUnitsPerMicron()
         self.core = self.block.getCoreArea()
         self.die = self.block.getDieArea()
+        self.fixed_die = die
         self.failures = []
         self.notes = []
 
@@ -72,14 +74,34 @@ class Check:
         start = (cells.getValue() + macros.getValue()) / (width * height)
         self.notes.append(f"starting utilization {100 * start:.1f}%")
         # The height is rounded up to two rows, which can only lower it.
-        self.expect(UTILIZATION - 0.01 <= start <= UTILIZATION,
-                    f"starting utilization {100 * start:.1f}% is not {100 * UTILIZATION:.0f}%")
+        if self.fixed_die is None:
+            self.expect(UTILIZATION - 0.01 <= start <= UTILIZATION,
+                        f"starting utilization {100 * start:.1f}% is not {100 * UTILIZATION:.0f}%")
         # Fill cells are left out: on the final database they cover every
         # free site.
         area = sum(self.um(i.getMaster().getWidth()) * self.um(i.getMaster().getHeight())
                    for i in self.block.getInsts()
                    if i.getMaster().getType() != "CORE_SPACER")
         self.notes.append(f"placed utilization {100 * area / (width * height):.1f}% without fill")
+
+    def fixed_outline(self):
+        """The die as given, and the core inside it at the margin."""
+        die_width, die_height = self.fixed_die
+        width = self.um(self.die.dx())
+        height = self.um(self.die.dy())
+        self.expect(self.die.xMin() == 0 and self.die.yMin() == 0
+                    and abs(width - die_width) * self.dbu < 1 and abs(height - die_height) * self.dbu < 1,
+                    f"die is {width:.3f} x {height:.3f} um at ({self.um(self.die.xMin()):.3f}, "
+                    f"{self.um(self.die.yMin()):.3f}), not {die_width} x {die_height} um at the origin")
+        margins = {"west": self.core.xMin() - self.die.xMin(),
+                   "south": self.core.yMin() - self.die.yMin(),
+                   "east": self.die.xMax() - self.core.xMax(),
+                   "north": self.die.yMax() - self.core.yMax()}
+        for side, margin in margins.items():
+            self.expect(abs(margin - CORE_MARGIN * self.dbu) < 1,
+                        f"core margin {self.um(margin):.3f} um on the {side}, not {CORE_MARGIN} um")
+        self.notes.append(f"die {width:.2f} x {height:.2f} um, core {self.um(self.core.dx()):.2f} x "
+                          f"{self.um(self.core.dy()):.2f} um, held to the fixed outline")
 
     # ---------------------------------------------------------------- macros
 
@@ -293,6 +315,8 @@ class Check:
 
     def run(self, chains_required):
         self.outline()
+        if self.fixed_die is not None:
+            self.fixed_outline()
         self.banks()
         self.reorders()
         self.keepouts()
@@ -310,13 +334,26 @@ class Check:
         return 1 if self.failures else 0
 
 
+def die_size(text):
+    """WIDTHxHEIGHT in um, or None when the text is not one."""
+    try:
+        width, height = (float(value) for value in text.split("x"))
+    except ValueError:
+        return None
+    return width, height
+
+
 if __name__ == "__main__":
     arguments = [a for a in sys.argv[1:] if a != "--chains"]
+    die = None
+    if len(arguments) == 3 and arguments[0] == "--die":
+        die = die_size(arguments[1])
+        arguments = arguments[2:] if die else arguments
     if len(arguments) != 1:
-        print("usage: openroad -python scripts/check_floorplan.py [--chains] DATABASE.odb")
+        print("usage: openroad -python scripts/check_floorplan.py [--chains] [--die WIDTHxHEIGHT] DATABASE.odb")
         status = 2
     else:
-        status = Check(arguments[0]).run("--chains" in sys.argv[1:])
+        status = Check(arguments[0], die).run("--chains" in sys.argv[1:])
     # openroad -python turns any SystemExit into status 1, so exit directly.
     sys.stdout.flush()
     os._exit(status)

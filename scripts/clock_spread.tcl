@@ -25,8 +25,13 @@ foreach macro {fakeram_256x64 fakeregfile_64x64} {
 
 read_db $database
 read_spef $spef
+
+set sdc constraints/procyon_tile_func.sdc
+if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+}
 set ::clock_tree_built 1
-read_sdc constraints/procyon_tile_func.sdc
+read_sdc $sdc
 report_checks -path_delay max -group_path_count 1 > /dev/null
 
 # ---------------------------------------------------------------- arrivals
@@ -51,7 +56,35 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 foreach {group values} [list registers $registers macros $macros] {
     set sorted [lsort -real $values]
+    set latest($group) [lindex $sorted end]
+    set spread($group) [expr {[lindex $sorted end] - [lindex $sorted 0]}]
     puts [format "%-22s %8.1f ps" "${group}_min_$kit" [lindex $sorted 0]]
-    puts [format "%-22s %8.1f ps" "${group}_max_$kit" [lindex $sorted end]]
-    puts [format "%-22s %8.1f ps" "${group}_spread_$kit" [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    puts [format "%-22s %8.1f ps" "${group}_max_$kit" $latest($group)]
+    puts [format "%-22s %8.1f ps" "${group}_spread_$kit" $spread($group)]
+}
+
+# ---------------------------------------------------------------- targets
+
+# INSERTION_MAX and SPREAD_MAX in ps, where given, hold the registers at
+# this corner.
+set failures {}
+set judged   0
+foreach {name figure label} [list INSERTION_MAX $latest(registers) "register insertion maximum" \
+                                  SPREAD_MAX    $spread(registers) "register spread"] {
+    if {![info exists ::env($name)]} continue
+    incr judged
+    if {$figure > $::env($name)} {
+        lappend failures [format "%s %.1f ps at %s is over %s ps" $label $figure $kit $::env($name)]
+    }
+}
+
+foreach failure $failures {
+    puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+    puts "CLOCK SPREAD FAILED"
+    exit 1
+}
+if {$judged} {
+    puts "CLOCK SPREAD PASSED"
 }

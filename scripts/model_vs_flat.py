@@ -61,6 +61,22 @@ def wrapper(ports):
     return "\n".join(lines)
 
 
+# ---------------------------------------------------------------- modes
+
+def mode_settings(modes, sdcs, periods):
+    """{mode: (flow SDC, period in ps)}, from one MODE=VALUE item of each list for every mode."""
+    settings = {}
+    for mode in modes:
+        sdc = [item.partition("=")[2] for item in sdcs if item.partition("=")[0] == mode]
+        period = [item.partition("=")[2] for item in periods if item.partition("=")[0] == mode]
+        if len(sdc) != 1 or len(period) != 1:
+            fail(f"mode {mode} needs exactly one --sdc {mode}=FILE and one --period {mode}=PS")
+        if not re.fullmatch(r"\d+(\.\d*)?", period[0]) or float(period[0]) <= 0:
+            fail(f"--period {mode}={period[0]} is not a period in ps")
+        settings[mode] = (sdc[0], float(period[0]))
+    return settings
+
+
 # ---------------------------------------------------------------- slacks
 
 def read_slacks(path):
@@ -74,6 +90,16 @@ def read_slacks(path):
                             None if setup == "-" else float(setup),
                             None if hold == "-" else float(hold))
     return header, slacks
+
+
+def header_period(header):
+    """Clock period of a slack file's header in ps, or None."""
+    if len(header) >= 8 and header[6] == "period":
+        try:
+            return float(header[7])
+        except ValueError:
+            return None
+    return None
 
 
 def compare(flat, model):
@@ -146,7 +172,7 @@ def run_batches(sessions, jobs, timeout):
             raise
 
 
-def run_sessions(args, work):
+def run_sessions(args, settings, work):
     openroad = ["openroad", "-no_init", "-exit", "-threads", str(args.threads), "scripts/model_vs_flat.tcl"]
     sta = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), "scripts/model_vs_flat.tcl"]
     top = os.path.join(work, "procyon_tile_top.v")
@@ -160,9 +186,11 @@ def run_sessions(args, work):
     for mode, corner in cases:
         out = os.path.join(work, f"flat_{mode}_{corner}.txt")
         log = os.path.join(work, f"flat_{mode}_{corner}.log")
+        sdc, period = settings[mode]
         environment = {"SIDE": "flat", "MODE": mode, "CORNER": corner, "OUT": out,
                        "DATABASE": os.path.join(args.source, "6_final.odb"),
-                       "SPEF": os.path.join(args.source, "6_final.spef")}
+                       "SPEF": os.path.join(args.source, "6_final.spef"),
+                       "SDC": os.path.abspath(sdc), "PERIOD": f"{period:g}"}
         sessions.append((openroad, environment, log, out))
         flat[mode, corner] = out
     run_batches(sessions, args.jobs, args.timeout)
@@ -174,7 +202,7 @@ def run_sessions(args, work):
         log = os.path.join(work, f"model_{mode}_{corner}.log")
         environment = {"SIDE": "model", "MODE": mode, "CORNER": corner, "OUT": out, "WRAPPER": top,
                        "MODEL": args.model.get(corner, os.path.join(args.views, f"procyon_tile_{corner}.lib")),
-                       "REFERENCE": flat[mode, corner]}
+                       "REFERENCE": flat[mode, corner], "PERIOD": f"{settings[mode][1]:g}"}
         sessions.append((sta, environment, log, out))
         model[mode, corner] = out
     run_batches(sessions, args.jobs, args.timeout)
@@ -184,17 +212,31 @@ def run_sessions(args, work):
 
 # ---------------------------------------------------------------- report
 
-def report(results):
+def period_failures(label, period, flat_header, model_header):
+    """Sides whose clock period differs from the mode's."""
+    failures = []
+    for side, header in (("flat", flat_header), ("model", model_header)):
+        timed = header_period(header)
+        if timed is None:
+            failures.append(f"{label}: the {side} run gives no clock period")
+        elif abs(timed - period) > 0.001:
+            failures.append(f"{label}: the {side} run clocks clk at {timed:g} ps, not at {period:g} ps")
+    return failures
+
+
+def report(results, periods):
     lines = ["Procyon-CGRA tile: Liberty models against flat timing",
              "",
              "Difference = model slack - flat slack, in ps; positive is optimistic.",
              f"Limits: optimistic at most {OPTIMISTIC_PS:.1f} ps, pessimistic at most {PESSIMISTIC_PS:.1f} ps.",
+             "Clock periods: " + ", ".join(f"{mode} {period:g} ps" for mode, period in periods.items()) + ".",
              ""]
     failures = {}
     compared = {}
-    for (mode, corner), ((_, flat), (_, model)) in results.items():
+    for (mode, corner), ((flat_header, flat), (model_header, model)) in results.items():
         rows, flat_only, model_only = compare(flat, model)
-        failures[mode, corner] = judge(f"{mode} {corner}", rows, flat_only)
+        failures[mode, corner] = period_failures(f"{mode} {corner}", periods[mode], flat_header, model_header) \
+            + judge(f"{mode} {corner}", rows, flat_only)
         compared[mode, corner] = rows, model_only
 
     # Summary by mode, corner, port group and check
@@ -214,9 +256,9 @@ def report(results):
     # Largest differences of each mode and corner
     for (mode, corner), ((flat_header, _), (model_header, _)) in results.items():
         rows, model_only = compared[mode, corner]
-        lines.append(f"Mode {mode}, corner {corner}: {model_header[1]} against the flat tile, budgets from "
-                     f"{flat_header[1]} (clock arrival {float(flat_header[3]):.1f} ps late, "
-                     f"{float(flat_header[5]):.1f} ps early)")
+        lines.append(f"Mode {mode}, corner {corner}: {model_header[1]} against the flat tile at "
+                     f"{periods[mode]:g} ps, budgets from {flat_header[1]} (clock arrival "
+                     f"{float(flat_header[3]):.1f} ps late, {float(flat_header[5]):.1f} ps early)")
         lines.append("")
         lines.append(f"  {'Check':<6} {'Port':<22} {'Flat':>8} {'Model':>8} {'Difference':>10}")
         for name, _, check, flat_slack, model_slack, difference in \
@@ -242,6 +284,10 @@ def main():
     parser.add_argument("--source", required=True, help="finished build with 6_final.odb and 6_final.spef")
     parser.add_argument("--views", required=True, help="folder of the built views")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="flow SDC of a mode, read on the flat tile")
+    parser.add_argument("--period", action="append", default=[], metavar="MODE=PS",
+                        help="clock period of a mode, which its SDC must set")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
                         help="use this Liberty at a corner in place of the built one")
@@ -251,9 +297,11 @@ def main():
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
     args.model = dict(item.split("=", 1) for item in args.model)
+    settings = mode_settings(args.modes, args.sdc, args.period)
 
     for path in [os.path.join(args.source, name) for name in ("6_final.odb", "6_final.spef")] + \
                 [os.path.join(args.views, "procyon_tile.v")] + \
+                [sdc for sdc, _ in settings.values()] + \
                 [args.model.get(c, os.path.join(args.views, f"procyon_tile_{c}.lib")) for c in args.corners]:
         if not os.path.isfile(path):
             fail(f"missing {path}")
@@ -261,7 +309,8 @@ def main():
     stem = os.path.splitext(os.path.basename(args.out))[0]
     work = os.path.join(os.path.dirname(os.path.abspath(args.out)), "work", stem)
     os.makedirs(work, exist_ok=True)
-    text, failures = report(run_sessions(args, work))
+    periods = {mode: period for mode, (_, period) in settings.items()}
+    text, failures = report(run_sessions(args, settings, work), periods)
     with open(args.out, "w") as out:
         out.write(text)
     print(text, end="")

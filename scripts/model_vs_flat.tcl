@@ -3,9 +3,10 @@
 # Port slacks of the flat tile or its model
 # ==========================================================================
 
-# SIDE=flat runs in openroad on the final database, SIDE=model in sta on a
-# one-instance top around the Liberty model, each in one MODE. Both write
-# the worst setup and hold slack of every data port to OUT, in ps.
+# SIDE=flat runs in openroad on the final database with the flow's SDC,
+# SIDE=model in sta on a one-instance top around the Liberty model, each in
+# one MODE. Both write the worst setup and hold slack of every data port to
+# OUT, in ps, under a header that ends in the clock period they timed.
 
 source flow/scripts/views/libraries.tcl
 
@@ -47,12 +48,14 @@ if {$side eq "flat"} {
     read_db   $::env(DATABASE)
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
-    read_sdc constraints/procyon_tile_$mode.sdc
+    read_sdc $::env(SDC)
 
     set reference [lindex [at_mean_arrival clk] 3]
-    set late  [get_property $reference arrival_max_rise]
-    set early [get_property $reference arrival_min_rise]
-    write_port_slacks $out [format "reference %s late %.3f early %.3f" [get_full_name $reference] $late $early]
+    set late   [get_property $reference arrival_max_rise]
+    set early  [get_property $reference arrival_min_rise]
+    set period [get_property [get_clocks clk] period]
+    write_port_slacks $out [format "reference %s late %.3f early %.3f period %.3f" \
+        [get_full_name $reference] $late $early $period]
     exit
 }
 
@@ -70,13 +73,15 @@ read_liberty $::env(MODEL)
 read_verilog $::env(WRAPPER)
 link_design  procyon_tile_top
 
-# Period, port budgets and scan_en of each mode, as the flow's SDCs set them
+# Port budgets and scan_en of each mode, as the flow's SDCs set them. The
+# period is PERIOD, which model_vs_flat.py holds to the flat run's SDC.
 set settings [dict get {
-    func  {period  941  input  375  output  425  scan_en 0}
-    shift {period 4000  input 1600  output 1600  scan_en 1}
+    func  {input  375  output  425  scan_en 0}
+    shift {input 1600  output 1600  scan_en 1}
 } $mode]
 
-create_clock -name clk -period [dict get $settings period] [get_ports clk]
+set period $::env(PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
@@ -97,4 +102,5 @@ set_input_delay  -clock clk -min [expr {$early}]                             $in
 set_output_delay -clock clk -max [expr {[dict get $settings output] - $late}] [all_outputs]
 set_output_delay -clock clk -min [expr {-$early}]                            [all_outputs]
 
-write_port_slacks $out [format "model %s late %.3f early %.3f" [file tail $::env(MODEL)] $late $early]
+write_port_slacks $out [format "model %s late %.3f early %.3f period %.3f" \
+    [file tail $::env(MODEL)] $late $early [get_property [get_clocks clk] period]]

@@ -37,6 +37,16 @@ def slacks(**ports):
     return {name: ("input", setup, hold) for name, (setup, hold) in ports.items()}
 
 
+PERIODS = {"func": 888.0, "shift": 4000.0}
+
+
+def header(side, mode, period=None):
+    """Header words of a flat or model slack file, at the mode's period unless given."""
+    first = ["reference", "a/CLK"] if side == "flat" else ["model", "procyon_tile_SS.lib"]
+    timed = PERIODS[mode] if period is None else period
+    return first + ["late", "282.7", "early", "245.5", "period", f"{timed:.3f}"]
+
+
 # --------------------------------------------------------------------------
 # One-instance top
 # --------------------------------------------------------------------------
@@ -64,19 +74,52 @@ def test_netlist_without_ports_fails(tmp_path, capsys):
 
 
 # --------------------------------------------------------------------------
+# Flow SDC and period of each mode
+# --------------------------------------------------------------------------
+
+
+def test_each_mode_takes_its_own_sdc_and_period():
+    settings = check.mode_settings(["func", "shift"],
+                                   ["shift=constraints/procyon_tile_shift.sdc", "func=grade/procyon_tile_func.sdc"],
+                                   ["func=888", "shift=4000"])
+    assert settings == {"func": ("grade/procyon_tile_func.sdc", 888.0),
+                        "shift": ("constraints/procyon_tile_shift.sdc", 4000.0)}
+
+
+@pytest.mark.parametrize("sdcs, periods", [
+    (["func=a.sdc"], []),
+    ([], ["func=941"]),
+    (["func=a.sdc", "func=b.sdc"], ["func=941"]),
+    (["shift=a.sdc"], ["shift=4000"]),
+    (["func=a.sdc"], ["func=0"]),
+    (["func=a.sdc"], ["func=0.941ns"]),
+])
+def test_mode_without_one_sdc_and_one_period_fails(sdcs, periods, capsys):
+    with pytest.raises(SystemExit):
+        check.mode_settings(["func"], sdcs, periods)
+    assert "MODEL CHECK FAIL" in capsys.readouterr().out
+
+
+# --------------------------------------------------------------------------
 # Slack files
 # --------------------------------------------------------------------------
 
 
 def test_slack_file_keeps_header_and_untimed_checks(tmp_path):
     path = write(tmp_path, "flat.txt",
-                 "reference a/CLK late 282.700 early 245.500\n"
+                 "reference a/CLK late 282.700 early 245.500 period 888.000\n"
                  "rst_n input 120.500 40.250\n"
                  "scan_en input - -\n")
     header, ports = check.read_slacks(path)
     assert header[1] == "a/CLK" and float(header[3]) == 282.7
+    assert check.header_period(header) == 888.0
     assert ports["rst_n"] == ("input", 120.5, 40.25)
     assert ports["scan_en"] == ("input", None, None)
+
+
+def test_header_without_a_period_gives_none():
+    assert check.header_period(["reference", "a/CLK", "late", "282.700", "early", "245.500"]) is None
+    assert check.header_period(header("flat", "func")[:7] + ["-"]) is None
 
 
 # --------------------------------------------------------------------------
@@ -130,32 +173,51 @@ def test_check_missing_from_the_model_fails():
 
 
 def test_report_ends_in_the_verdict():
-    flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"], slacks(a=(100.0, 50.0)))
-    good = (["model", "procyon_tile_SS.lib", "late", "282.7", "early", "245.5"], slacks(a=(100.5, 49.5)))
-    bad = (good[0], slacks(a=(120.0, 50.0)))
-    text, failures = check.report({("func", "SS"): (flat, good)})
+    flat = (header("flat", "func"), slacks(a=(100.0, 50.0)))
+    good = (header("model", "func"), slacks(a=(100.5, 49.5)))
+    text, failures = check.report({("func", "SS"): (flat, good)}, PERIODS)
     assert failures == [] and text.rstrip().endswith("MODEL CHECK PASS")
-    text, failures = check.report({("func", "SS"): (flat, good), ("shift", "SS"): (flat, bad)})
+    flat_shift = (header("flat", "shift"), flat[1])
+    bad = (header("model", "shift"), slacks(a=(120.0, 50.0)))
+    text, failures = check.report({("func", "SS"): (flat, good), ("shift", "SS"): (flat_shift, bad)}, PERIODS)
     assert failures == ["shift SS setup a: model 120.0 ps, flat 100.0 ps, optimistic by 20.0"]
     assert text.rstrip().endswith("MODEL CHECK FAIL")
 
 
 def test_report_gives_figures_per_mode_and_corner():
-    flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"], slacks(a=(100.0, 50.0)))
-    model = (["model", "procyon_tile_FF.lib", "late", "282.7", "early", "245.5"], slacks(a=(99.0, 48.0)))
-    text, _ = check.report({(mode, corner): (flat, model) for mode in ("func", "shift") for corner in ("SS", "FF")})
+    results = {(mode, corner): ((header("flat", mode), slacks(a=(100.0, 50.0))),
+                                (header("model", mode), slacks(a=(99.0, 48.0))))
+               for mode in ("func", "shift") for corner in ("SS", "FF")}
+    text, _ = check.report(results, PERIODS)
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
             assert f"Mode {mode}, corner {corner}:" in text
             assert any(line.split()[:4] == [mode, corner, "input", "hold"] for line in text.splitlines())
+    assert "Clock periods: func 888 ps, shift 4000 ps." in text
+    assert "Mode func, corner SS: procyon_tile_SS.lib against the flat tile at 888 ps," in text
+
+
+def test_flat_run_at_another_period_fails():
+    flat = (header("flat", "func", period=941.0), slacks(a=(100.0, 50.0)))
+    model = (header("model", "func"), slacks(a=(100.0, 50.0)))
+    text, failures = check.report({("func", "SS"): (flat, model)}, PERIODS)
+    assert failures == ["func SS: the flat run clocks clk at 941 ps, not at 888 ps"]
+    assert "FAIL: func SS: the flat run clocks clk at 941 ps, not at 888 ps" in text.splitlines()
+    assert text.rstrip().endswith("MODEL CHECK FAIL")
+
+
+def test_model_run_without_a_period_fails():
+    flat = (header("flat", "shift"), slacks(a=(100.0, 50.0)))
+    model = (header("model", "shift")[:6], slacks(a=(100.0, 50.0)))
+    _, failures = check.report({("shift", "FF"): (flat, model)}, PERIODS)
+    assert failures == ["shift FF: the model run gives no clock period"]
 
 
 def test_failures_are_listed_for_every_mode_and_corner():
-    flat = (["reference", "a/CLK", "late", "282.7", "early", "245.5"],
-            slacks(**{f"p{n}": (100.0, 50.0) for n in range(20)}))
-    bad = (["model", "procyon_tile_SS.lib", "late", "282.7", "early", "245.5"],
-           slacks(**{f"p{n}": (100.0, 60.0) for n in range(20)}))
-    text, failures = check.report({("func", "FF"): (flat, bad), ("shift", "FF"): (flat, bad)})
+    results = {(mode, "FF"): ((header("flat", mode), slacks(**{f"p{n}": (100.0, 50.0) for n in range(20)})),
+                              (header("model", mode), slacks(**{f"p{n}": (100.0, 60.0) for n in range(20)})))
+               for mode in ("func", "shift")}
+    text, failures = check.report(results, PERIODS)
     assert len(failures) == 40
     lines = text.splitlines()
     for mode in ("func", "shift"):

@@ -5,13 +5,14 @@
 
 # Runs in sta, as a consumer of the views would: the netlist and parasitics
 # of the views folder, one corner each for SS, TT and FF. Any warning while
-# the SDC is read fails, and so does a slack that differs from the flow's
-# SDC on the database.
+# the SDC is read fails, and so do a clk period other than PERIOD and a
+# slack that differs from the flow's SDC on the database.
 
 source flow/scripts/views/libraries.tcl
 
-set mode  $::env(MODE)
-set views $::env(VIEWS_BUILD)
+set mode   $::env(MODE)
+set views  $::env(VIEWS_BUILD)
+set period $::env(PERIOD)
 
 define_corners ss tt ff
 foreach {scene kit} {ss SS tt TT ff FF} {
@@ -31,6 +32,14 @@ puts -nonewline $log
 set failures {}
 foreach warning [regexp -all -inline -line {^(?:Warning|Error).*$} $log] {
     lappend failures "reading procyon_tile_$mode.sdc: $warning"
+}
+
+set clocks [get_clocks -quiet clk]
+if {![llength $clocks]} {
+    lappend failures "procyon_tile_$mode.sdc defines no clock clk"
+} elseif {abs([get_property $clocks period] - $period) > 0.001} {
+    set found [format %g [get_property $clocks period]]
+    lappend failures "procyon_tile_$mode.sdc clocks clk at $found ps, not at $period ps"
 }
 
 set ports   0
@@ -70,4 +79,5 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts "procyon_tile_$mode.sdc: read without warnings, worst slacks and $ports ports' slacks equal the flow's"
+puts "procyon_tile_$mode.sdc: clk at $period ps, read without warnings,\
+    worst slacks and $ports ports' slacks equal the flow's"

@@ -10,10 +10,11 @@
 
 source flow/scripts/views/libraries.tcl
 
-set mode   $::env(MODE)
-set source $::env(VIEWS_SOURCE)
-set views  $::env(VIEWS_BUILD)
-set flow_sdc constraints/procyon_tile_$mode.sdc
+set mode     $::env(MODE)
+set source   $::env(VIEWS_SOURCE)
+set views    $::env(VIEWS_BUILD)
+set flow_sdc $::env(SDC)
+set period   $::env(PERIOD)
 
 define_corners ss tt ff
 foreach {scene kit} {ss SS tt TT ff FF} {
@@ -51,6 +52,11 @@ set text [read $in]
 close $in
 
 set failures {}
+set flow_period [get_property [get_clocks clk] period]
+if {abs($flow_period - $period) > 0.001} {
+    lappend failures "$flow_sdc clocks clk at [format %g $flow_period] ps, not at $period ps"
+}
+
 proc replace_once {pattern replacement} {
     upvar text text failures failures
     if {[regsub -all -- $pattern $text $replacement text] != 1} {
@@ -76,4 +82,4 @@ if {[llength $failures]} {
 set out [open $views/procyon_tile_$mode.sdc w]
 puts -nonewline $out $text
 close $out
-puts "procyon_tile_$mode.sdc: budgets from $reference"
+puts "procyon_tile_$mode.sdc: clk at $period ps, budgets from $reference"
