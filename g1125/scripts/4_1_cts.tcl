@@ -185,6 +185,15 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40 \
     -repair_clock_nets
 
+# The tree builder moves the driver of each net it builds to that net's
+# root. The band buffers go back to the centre, so that the trunk ends
+# there and each band's wire from the centre has a driver of its own. Left
+# at the band roots, they hung 370 um of wire on the pin buffer, and the
+# bank bands' buffers saw the clock 80 ps after the north band's at global
+# route.
+foreach band $bands {
+    place_at [$block findInst clkbuf_top_$band] $centre_x $centre_y
+}
 detailed_placement
 
 set ::clock_tree_built 1
