@@ -382,6 +382,14 @@ clock arrival of the registers on port paths, and they source no file. They
 are read back in OpenSTA on the netlist and SPEF, and their worst slacks
 and per-port slacks must equal those of the flow's SDC.
 
+Each mode's flow SDC and clock period come from make variables, which
+default to release 1.0's: ``VIEWS_SDC_func`` and ``VIEWS_SDC_shift`` name
+``constraints/procyon_tile_func.sdc`` and ``constraints/procyon_tile_shift.sdc``,
+and ``VIEWS_PERIOD_func`` and ``VIEWS_PERIOD_shift`` give 941 and 4,000 ps.
+The 1.125 GHz grade passes its own (section 11). The SDC writer and its
+check fail where the clock period of the SDC differs from the variable, and
+the model check reads the same variables.
+
 Both checks of the views are seen to fail on damaged copies. ``make
 lef-check-rejects`` patches the built abstract with
 ``tests/views/bad/procyon_tile_lef.patch``, which moves ``s_axis_tvalid``

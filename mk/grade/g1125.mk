@@ -240,3 +240,13 @@ g1125-signoff: $(G1125_FINAL)/6_final.gds g1125-views $(G1125_SRC)/design.json $
 # The grade's sources and bench, as CI runs them.
 g1125-lock-bench: $(G1125_SRC)/design.json $(G1125_SDC) $(G1125_SDC_SHIFT)
 	$(SIGNOFF) run $(G1125_TOML) --only lock,design,bench -j $(THREADS) --out build/signoff_g1125_bench
+
+# ---------------------------------------------------------------- picture
+
+# The grade's layout, drawn as the README's overview of release 1.0.
+.PHONY: g1125-image
+g1125-image: $(G1125_FINAL)/6_final.gds scripts/layout_gds_image.py
+	mkdir -p doc/images
+	timeout 20m klayout -zz -r scripts/layout_gds_image.py -rd picture=overview \
+	    -rd gds=$< -rd image=doc/images/procyon_tile_1125.png \
+	    -rd lefs="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef"
