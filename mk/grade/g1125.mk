@@ -103,7 +103,7 @@ $(G1125_RUN)/build/flow: | $(G1125_SDC) $(G1125_SDC_SHIFT)
 	ln -sfn ../../flow $@
 
 G1125_OPENROAD = cd $(G1125_RUN) && $(OPENROAD)
-G1125_COMMON  := flow/scripts/stage.tcl flow/scripts/4_0_corners.tcl flow/scripts/scan_order.tcl \
+G1125_COMMON  := g1125/scripts/eco.tcl flow/scripts/stage.tcl flow/scripts/4_0_corners.tcl flow/scripts/scan_order.tcl \
                  flow/scripts/hold_census.tcl flow/scripts/eco.tcl flow/scripts/clock_eco.tcl \
                  flow/scripts/extract.tcl $(G1125_SDC)
 
@@ -133,18 +133,29 @@ $(eval $(call g1125_stage,5_2_droute,5_1_groute,flow/scripts/5_2_droute.tcl))
 
 # Each ECO first extracts its routed layout in a session of its own.
 
-$(G1125_FLOW)/5_3_eco.inputs: $(G1125_FLOW)/5_2_droute.odb flow/scripts/5_3_eco.tcl $(G1125_COMMON) FORCE
+# Each ECO first extracts its routed layout in a session of its own. A
+# stage that stops on a pin without an access point records its net and
+# runs again from its start, up to four times (g1125/scripts/eco.tcl). The
+# access file is kept when the stage's inputs change, since it only adds
+# nets to reroute.
+$(G1125_FLOW)/5_3_eco.inputs: $(G1125_FLOW)/5_2_droute.odb g1125/scripts/5_3_eco.tcl g1125/scripts/eco.tcl \
+                              $(G1125_COMMON) FORCE
 	$(hash_inputs)
 
-$(G1125_FLOW)/5_4_eco.inputs: $(G1125_FLOW)/5_3_eco.odb flow/scripts/5_4_eco.tcl $(G1125_COMMON) FORCE
+$(G1125_FLOW)/5_4_eco.inputs: $(G1125_FLOW)/5_3_eco.odb g1125/scripts/5_4_eco.tcl g1125/scripts/eco.tcl \
+                              $(G1125_COMMON) FORCE
 	$(hash_inputs)
 
 $(G1125_FLOW)/5_3_eco.odb $(G1125_FLOW)/5_4_eco.odb: $(G1125_FLOW)/%.odb: $(G1125_FLOW)/%.inputs | $(G1125_RUN)/build/flow
 	rm -f $@
-	from=$$(sed -n 's/^set eco_from *//p' flow/scripts/$*.tcl); \
+	from=$$(sed -n 's/^set eco_from *//p' g1125/scripts/$*.tcl); \
 	cd $(G1125_RUN) && DATABASE=build/flow/$$from.odb SPEF=build/flow/$$from.spef \
 	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(CURDIR)/$(G1125_FLOW)/logs/$*_extract.log
-	$(G1125_OPENROAD) flow/scripts/$*.tcl 2>&1 | tee $(CURDIR)/$(G1125_FLOW)/logs/$*.log
+	for try in 1 2 3 4; do \
+	    if ( $(G1125_OPENROAD) g1125/scripts/$*.tcl ) 2>&1 | tee $(G1125_FLOW)/logs/$*.log; then exit 0; fi; \
+	    grep -q "^ACCESS RETRY" $(G1125_FLOW)/logs/$*.log || exit 1; \
+	    cp $(G1125_FLOW)/logs/$*.log $(G1125_FLOW)/logs/$*_try$$try.log; \
+	done; exit 1
 
 $(G1125_FLOW)/6_1_final.inputs: $(G1125_FLOW)/5_4_eco.odb flow/scripts/6_1_final.tcl $(G1125_COMMON) FORCE
 	$(hash_inputs)
