@@ -103,7 +103,7 @@ $(G1125_RUN)/build/flow: | $(G1125_SDC) $(G1125_SDC_SHIFT)
 	ln -sfn ../../flow $@
 
 G1125_OPENROAD = cd $(G1125_RUN) && $(OPENROAD)
-G1125_COMMON  := g1125/scripts/eco.tcl flow/scripts/stage.tcl flow/scripts/4_0_corners.tcl flow/scripts/scan_order.tcl \
+G1125_COMMON  := flow/scripts/stage.tcl flow/scripts/4_0_corners.tcl flow/scripts/scan_order.tcl \
                  flow/scripts/hold_census.tcl flow/scripts/eco.tcl flow/scripts/clock_eco.tcl \
                  flow/scripts/extract.tcl $(G1125_SDC)
 
