@@ -180,6 +180,53 @@ before.
 +-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
 
 
+1.2 Speed grade findings
+------------------------
+
+The findings against the plan of the 1.125 GHz grade of release 1.2
+(block specification, section 13) are listed in the table below. They
+belong to the grade alone, and releases 1.0 and 1.1 are built and signed
+off as before.
+
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| ID    | Severity | Failing case                                   | Fix                                  | Test or run                |
++=======+==========+================================================+======================================+============================+
+| G1    | high     | The grade's ``design.json`` is release 1.1's   | The grade's ``design.json`` is made  | ``make g1125-design-check``|
+|       |          | with the period changed, and points at         | by make from the locked file and     | and ``make                 |
+|       |          | release 1.1's sources, so a timing patch of    | release 1.1's design patch, with     | g1125-design-rejects`` (in |
+|       |          | the grade is never simulated and equivalence   | only the source folder, period and   | CI); ``bench``, ``equiv``  |
+|       |          | is judged against release 1.1's RTL. A run     | target changed (block specification, | and ``rtl`` of the grade's |
+|       |          | list moved by hand is not locked, and a hunk   | section 13.1).                       | sign-off read              |
+|       |          | could drop ``+test=saturation`` unseen.        |                                      | ``build/g1125/src`` (run   |
+|       |          |                                                |                                      | 017)                       |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| G2    | high     | The grade was planned as a drop-in. Its new    | The grade is footprint-compatible    | integration notes, section |
+|       |          | tree moves the mean clock arrival at the port  | only. Its timing models are its own, | 11, from the grade's       |
+|       |          | registers, so a top balanced for release 1.1   | and the integration notes give its   | sign-off (run 017); model  |
+|       |          | clocks them early or late, and outputs signed  | mean arrival at SS, TT and FF beside | check in both modes at     |
+|       |          | off against the tile's mean arrival miss hold  | release 1.1's.                       | 888 ps                     |
+|       |          | at the top.                                    |                                      |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| G3    | medium   | The floorplan rule of 46% on a larger netlist  | The grade takes release 1.0's die    | sign-off ``goals`` and     |
+|       |          | gives a 230th row, a die over the outline goal | and core as fixed figures; its       | ``frozen`` (run 017);      |
+|       |          | and moved south pins, and a forced outline     | floorplan check holds them and       | ``make                     |
+|       |          | fails the floorplan check's 45 to 46% test.    | reports the starting utilization     | g1125-floorplan-check``    |
+|       |          |                                                | (block specification, section 13.4). | and its rejects in CI      |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| G4    | medium   | The hand-off SDC writer, its check and the     | These scripts take each mode's SDC   | the grade's hand-off SDC   |
+|       |          | model check read release 1.0's constraints and | and period from make variables that  | at 888 ps with the SDC     |
+|       |          | 941 ps, so the top is handed a 1.0625 GHz SDC  | default to release 1.0's.            | check and its reject;      |
+|       |          | and nothing times the models at 888 ps.        |                                      | model check at 888 ps;     |
+|       |          |                                                |                                      | ``rebuilt`` of releases    |
+|       |          |                                                |                                      | 1.0 and 1.1 (run 017)      |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+| G5    | low      | A project script comparing the grade's LEF     | ``[frozen]`` in the grade's sign-off | the grade's sign-off       |
+|       |          | with release 1.1's copies a check that         | configuration, started from release  | ``frozen`` check (run 017) |
+|       |          | sign-off's ``[frozen]`` already makes.         | 1.0's pin stage, keeps ports, pins,  |                            |
+|       |          |                                                | pin order and outline; no LEF        |                            |
+|       |          |                                                | comparison of the project's own.     |                            |
++-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
+
 2 Checks
 ========
 
@@ -197,5 +244,10 @@ Check                        Content
 ``make eco1-final-checks``   SLVT share, chain ends, scan flush and model check
                              on the ECO's layout
 ``make eco1-signoff``        the ECO's full sign-off and its own final checks
+``make g1125-design-check``  the grade's ``design.json`` against the locked one
+``make g1125-final-checks``  SLVT share, clock insertion and spread, floorplan
+                             with the fixed outline, chain ends, scan flush,
+                             model, LEF and SDC checks on the grade's layout
+``make g1125-signoff``       the grade's full sign-off and its own final checks
 runs/                        records of the placed and routed runs
 ===========================  ===================================================

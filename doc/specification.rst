@@ -755,3 +755,172 @@ point (DRT-1231), the stage records that pin's net and make runs the stage
 again from its start with the net rerouted as well. The simulation only
 selects the cones to copy: the equivalence of the final netlist with the
 patched RTL is proved by sign-off.
+
+
+13 Speed grade 1.125 GHz
+========================
+
+Release 1.2 is the tile for the SoC's faster part, which runs the fabric at
+1.125 GHz, one step up its 62.5 MHz clock grid. The ``func`` period is
+888 ps (1.125 GHz rounded down to the picosecond, as 941 ps is for
+1.0625 GHz). The grade has release 1.1's function, saturation flag
+included, and is built again from the RTL: synthesis, floorplan, placement,
+clock tree, routing and the routed ECO stages. It keeps release 1.1's
+outline, pins, pin order and macro placement, so it fits the same place in
+the top, but its timing models and clock arrival are its own. Sections 1 to
+12 hold for the grade except as stated here. Releases 1.0 and 1.1 are built
+and signed off as before.
+
+13.1 Sources and constraints
+----------------------------
+
+The grade's sources are release 1.1's patched RTL, model, testbench and
+vectors, copied into ``build/g1125/src/``. Its ``design.json`` is made by
+make from the locked ``design.json`` and release 1.1's design patch, with
+only the source folder and the clock's period and target changed to
+0.888 ns, so its run list is the locked one (twelve runs). A check compares
+the generated file with the patched locked one key by key, and a generator
+patched to drop a run is seen to fail it. The grade's ``func`` constraints
+are release 1.0's with the clock period alone changed, made by make with a
+check that exactly one line differs. The ``shift`` constraints are release
+1.0's.
+
+No timing change was made to the RTL: the grade is release 1.1's RTL
+synthesized at 888 ps.
+
+13.2 Timing budget
+------------------
+
+At 888 ps, the budget of section 9 leaves about 700 ps of logic and wire
+between two LVT flip-flops at SS, as derived below.
+
+=========================================================  ========  ========
+Item                                                       941 ps    888 ps
+=========================================================  ========  ========
+Period                                                     941       888
+Clock to output of the launching flip-flop                 -80       -80
+Setup of the capturing flip-flop                           -35       -35
+Setup uncertainty                                          -28       -28
+OCV, 5% of the data path and the unshared clock path       -48       -45
+Logic and wire                                             750       700
+=========================================================  ========  ========
+
+The port budgets are the fabric router's own delays and stay 375 ps in and
+425 ps out, so each port path keeps 53 ps less than at 941 ps. The SRAM
+output path keeps about 550 ps and the ``advance`` path to the clock gate
+enables about 600 ps. The paths of section 9 take these budgets less 53 ps.
+
+13.3 Clock tree
+---------------
+
+The tree is designed from the floorplan rather than left to the tree
+builder's single H-tree, which in release 1.0 put the unit clock gates on
+its leaves and clocked the gated registers 40 to 65 ps after the
+free-running ones. Its levels are given below.
+
+=============  ======================================================================
+Level          Content
+=============  ======================================================================
+Pin buffer     ``clkbuf_pin`` (``BUFx24``) under the clock pin at the centre of the
+               north edge, so that the outside driver sees a short wire
+Trunk          one wire from the pin buffer to the centre of the register area
+               (the mean place of all registers), about 60 um
+Branches       one ``BUFx24`` at that centre for each band: the west and east
+               halves of the bank band (south edge to the top of the banks), the
+               centre band (to the top of the reorder macros) and the north band
+Band trees     an H-tree for each band from the tree builder, with its root buffer
+               at the centre of the band's registers and leaf clusters of at most
+               16 registers within 40 um
+Gate branches  ``clkbuf_gates`` (``BUFx24``) beside the pin buffer drives the 15
+               unit clock gates, each behind a chain of ``BUFx4`` delay buffers
+Macros         each macro clock pin behind a ``BUFx12`` of its own, two levels
+               above its nearest leaf (section 2.3)
+=============  ======================================================================
+
+The bank band is split in two because it is the widest band and holds the
+most registers, so a single tree there was one level deeper than the
+others. The trees of the bands still differ in depth, so a band whose
+registers come more than 12 ps ahead of the latest band gets ``BUFx4``
+delay buffers in front of its root buffer, one at a time. Each gate gets
+delay buffers in front of its clock pin until its registers come within
+10 ps of the mean arrival of the free-running registers. The gate's own
+delay (the gate and its tree, from its clock pin) is measured on the tree
+as built.
+
+Every register's clock path shares the pin buffer and the trunk, and the
+timing engine credits that shared part through clock reconvergence
+pessimism removal. The OCV derates (5% late on the launching clock, 5%
+early on the capturing clock) act on the rest, so a path between two
+branches pays 10% of the insertion below the trunk, and any skew between
+its two registers in full. The targets at SS follow from that.
+
+- Register spread at most 100 ps. The spread runs from the earliest
+  register's early (0.95) arrival to the latest register's late (1.05)
+  arrival, so it bounds the skew that any path between two registers can
+  lose, OCV included. Release 1.0's was 123 ps, and its worst path lost
+  50 ps between a late launching register and an early capturing one. The
+  grade must find about 10 ps beyond release 1.1's worst path (section
+  13.2), and 10 ps more as a margin, so the bound comes down by 20 ps.
+- Maximum register insertion at most 340 ps, from release 1.0's 355 ps.
+  The unshared part below the branches then stays near release 1.0's
+  220 ps, so the OCV charge on a path between branches (10% of it) does
+  not grow while the spread falls.
+
+The project's clock script measures both on the final layout
+(``make g1125-final-checks``), and the results are given in section 13.5.
+
+Hold buffers are counted by cause, as in release 1.0: before the tree's
+repair, ``4_1_tree.hold_census`` counts the failing ``SI`` pins, flop
+``D`` pins and macro inputs at FF, and ``4_1_cts.hold`` counts the HB
+cells by the pin that each one drives.
+
+13.4 Outline
+------------
+
+The outline is release 1.0's, taken as fixed figures (die 249.48 x
+125.82 um, core 247.32 x 123.66 um with 1.08 um margins), not derived again
+from the grade's netlist with the rule of section 7.1. A new derivation
+could round to a 230th row and move every south pin. The grade's
+floorplan check holds the die and core to these figures and reports the
+starting utilization instead of holding it to 46%.
+
+=====================================  ==================  ==================
+Quantity                               Release 1.0         Grade
+=====================================  ==================  ==================
+Cell area after scan replacement       7,899.0 um²         7,916.0 um²
+Macro area                             6,086.1 um²         6,086.1 um²
+Core                                   247.32 x 123.66 um  247.32 x 123.66 um
+Starting utilization                   45.7%               45.8%
+=====================================  ==================  ==================
+
+The grade's netlist is 17 um² larger than release 1.0's, so the rule of
+section 7.1 would still give 229 rows, and the fixed outline sits 0.2
+points below the 46% of the specification.
+
+13.5 Results
+------------
+
+The grade's clock tree on its final layout, as the project's clock script
+measures it (``make g1125-final-checks``, run 017), is given below beside
+release 1.0's final layout (run 014). Insertion runs from the earliest
+register's early arrival to the latest register's late arrival.
+
+=======================================  =============  =============  =========
+Figure at SS                             Release 1.0    Grade          Target
+=======================================  =============  =============  =========
+Earliest register insertion              231.6 ps       204.8 ps       \-
+Latest register insertion                354.7 ps       304.5 ps       340 ps
+Register spread                          123.1 ps       99.7 ps        100 ps
+Macro clock pins                         199.2 to       196.9 to       \-
+                                         267.4 ps       262.1 ps
+Hold buffers                             800            1,150          \-
+=======================================  =============  =============  =========
+
+The spread meets its target by 0.3 ps, so a later change to the tree must
+measure it again. The gated groups and the bands come out between 246.7 and
+281.5 ps of mean late arrival at SS on the extracted layout, where release
+1.0's gated registers came 40 to 65 ps after its free-running ones. The
+grade takes 1,150 hold buffers, 350 more than release 1.0, because its band
+trees clock the flops that write the macros nearer to the macros' own
+clocks: 291 macro inputs missed hold before the tree's repair, against 12
+in release 1.0 (run 016).

@@ -266,3 +266,19 @@ the resynthesized patched netlist and on the ECO's final netlist
 resynthesized one and to the patched RTL with scan held off (``equiv``,
 ``rtl``), and flushed all 16 chains of the ECO's netlist in its own final
 checks.
+
+
+6 Release 1.2: 1.125 GHz grade
+==============================
+
+The grade's sources are release 1.1's patched RTL, model, testbench and
+vectors, copied to ``build/g1125/src/``, and its ``design.json`` is
+generated from the locked one and release 1.1's design patch with only the
+source folder and the clock changed to 0.888 ns (block specification,
+section 13.1). ``make g1125-design-check`` compares the generated file with
+the patched locked one key by key and holds its run list to the locked
+twelve runs. ``make g1125-design-rejects`` runs a generator patched by
+``tests/g1125/bad/design_json.patch`` to drop the last run, and passes only
+when the check reports that the run list differs. Both run in CI, with
+``make g1125-lock-bench``, the twelve runs at 888 ps on the grade's copy
+of the RTL under sign-off.

@@ -21,3 +21,8 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013_scan_order,clean checkout of f090eff beside the locked folder (make signoff),6_final signoff FAIL (hold FF -7.8 ps; one endpoint),+47.4,0,-7.8,0,0,8566.9,64483
 014_release_1_0,clean checkout of 1e0e3ef beside the locked folder moved to c451231 (make signoff and --release),6_final signoff PASS,+47.5,0,+5.0,0,0,8567.5,64490
 015_release_1_1,clean checkout of 6f6325c beside the locked folder moved to cd4ac44 (make signoff; make eco1-signoff --record and --release),eco1 6_final signoff PASS,+43.4,0,+5.1,0,0,8607.1,64882
+016_grade_clock_tree,grade 3_3_scan of a76525c (scratch folder; try 10),4_1_cts,+30.7,0,+2.8,,,8601.2,64623
+016_grade_clock_tree,grade 3_3_scan of a76525c (scratch folder; try 11),4_1_cts,+16.5,0,+3.8,,,8607.2,64682
+017_release_1_2,clean clone of b2b572e (first tree; stopped in detailed route),5_1_groute,-7.7,-12.7,-25.7,0,,8633.3,64937
+017_release_1_2,clean clone moved to c365951 (second tree),5_1_groute,+19.7,0,-8.7,0,,8625.4,64867
+017_release_1_2,clean clone moved to c365951 (second tree),5_3_eco failed (DRT-1231 pin access),+6.3,0,-9.3,,,8625.4,64867
