@@ -576,3 +576,84 @@ The port budgets of section 6 are unchanged, and so are the macro's pins,
 so the LEF of release 1.1 equals release 1.0's. The model check of release
 1.1's Liberty models against its flat layout passed in both modes at SS and
 FF (run 015).
+
+
+11 Release 1.2: 1.125 GHz grade
+===============================
+
+The 1.125 GHz grade runs ``clk`` at 888 ps in ``func`` and keeps release
+1.1's function, outline, pins, pin order and macro placement, so it takes
+the same place in the top. It is rebuilt from the RTL with a clock tree of
+its own (block specification, section 13), so its clock arrival and timing
+models differ from release 1.1's, and the top must be balanced and timed
+with the grade's own views.
+
+11.1 Views
+----------
+
+``make g1125-views`` builds the grade's views from its final database into
+``build/g1125/views/``, with release 1.0's scripts, the grade's ``func``
+SDC and a period of 888 ps (section 7). The LEF and Liberty are committed
+under ``g1125/lef/`` and ``g1125/lib/`` and named only by the grade's
+sign-off configuration, so that each release's ``rebuilt`` check finds
+exactly its own. The hand-off ``func`` SDC clocks ``clk`` at 888 ps with
+the fabric router's unchanged budgets of 375 ps in and 425 ps out.
+
+11.2 Clock
+----------
+
+The grade's tree is built by band from a buffer under the clock pin
+(block specification, section 13.3), so its insertion differs from release
+1.1's. The top must balance the grade's ``clk`` to the mean arrival at its
+port registers given below, as sign-off measured it (run 017), and not to
+release 1.1's. The grade's arrival is 15.5 ps earlier at SS and 1.2 ps
+later at FF, and its port registers spread wider about the mean (44.4 ps
+allowed at 888 ps).
+
+======  ==========================  ==========================  ==============================
+Corner  Mean arrival, grade (017)   Mean arrival, 1.1 (015)     Port registers from mean (017)
+======  ==========================  ==========================  ==============================
+SS      249.7 ps                    265.2 ps                    25.9 ps at most
+TT      192.6 ps                    197.0 ps                    19.8 ps at most
+FF      160.1 ps                    158.9 ps                    17.0 ps at most
+======  ==========================  ==========================  ==============================
+
+The port budgets of section 6 hold unchanged at 888 ps, since they are the
+fabric router's own delays, and they count from these arrivals. A top
+balanced for release 1.1 clocks the grade's port registers by the
+difference of the two columns early or late, which comes out of those
+budgets and out of the hold margin at the top.
+
+11.3 Figures
+------------
+
+The figures of the grade that differ from release 1.1's are given below.
+
+==================================  ==============  ==============
+Figure                              Release 1.1     Release 1.2
+                                    (015)           (017)
+==================================  ==============  ==============
+Period in ``func``                  941 ps          888 ps
+Registers on ``clk``                8,219           8,219
+Clock pins                          8,229           8,229
+Clock-pin slew at TT                56.3 ps         45.1 ps
+Setup WNS at SS, ``func``           +43.4 ps        +7.0 ps
+Setup WNS at TT, ``func``           +190.2 ps       +144.7 ps
+Hold WNS at FF                      +5.1 ps         +5.2 ps
+Power at TT                         101.6 mW        107.5 mW
+Static IR drop, worst rail          2.31%           2.45%
+Cells                               64,882          64,918
+==================================  ==============  ==============
+
+The grade's scan chains are stitched again by place, so their members
+differ from release 1.1's. Its 8,219 flops form five chains of 513 (chains
+0, 3, 6, 9 and 12) and eleven of 514, each ending on free-running flops at
+its pins, and all 16 flush (run 017).
+
+The LEF of the grade equals release 1.1's, byte for byte, so the macro
+fits the same place in the top. Its Liberty models carry the grade's own
+timing at 888 ps, and the model check passed against the grade's flat
+layout in both modes at SS and FF (run 017). The macro power for the IR
+analysis is 4.24 mW a bank and 2.12 mW a reorder macro, scaled with the
+clock.
+

@@ -282,3 +282,14 @@ twelve runs. ``make g1125-design-rejects`` runs a generator patched by
 when the check reports that the run list differs. Both run in CI, with
 ``make g1125-lock-bench``, the twelve runs at 888 ps on the grade's copy
 of the RTL under sign-off.
+
+The grade's sign-off in run 017 ran the twelve runs at 888 ps on the
+grade's copy of the RTL, on its synthesized netlist and on its final
+netlist (``gatesim``, 24 of 24 items), proved the final netlist equal to
+the synthesized one and to the RTL with scan held off (``equiv``,
+``rtl``), and reached 99.7% of lines and 98.7% of branches, with the misses
+of section 3. Its mutants were caught 29 of 30 over all modules and 20 of
+20 in control logic, and the survivor is release 1.0's held drain path of
+section 3. The grade's own final checks flushed all 16 chains of its final
+netlist. No timing patch was made to the RTL, so the grade's RTL is
+release 1.1's.

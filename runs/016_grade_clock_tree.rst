@@ -130,17 +130,17 @@ Before and after
 The table below gives the stage's figures before repair (``4_1_tree``) and
 after it (``4_1_cts``), beside release 1.0's at 941 ps.
 
-=====================  ===========  ===========  ===========  ===========  ===========  ===========
-Figure                 Release 1.0  Release 1.0  Try 10       Try 10       Try 11       Try 11
-                       ``4_1_tree`` ``4_1_cts``  ``4_1_tree`` ``4_1_cts``  ``4_1_tree`` ``4_1_cts``
-=====================  ===========  ===========  ===========  ===========  ===========  ===========
-Period                 941 ps       941 ps       888 ps       888 ps       888 ps       888 ps
-Setup WNS at SS        -22.0 ps     +45.8 ps     +10.6 ps     +30.7 ps     -1.8 ps      +16.5 ps
-Hold WNS at SS         -51.9 ps     +15.4 ps     -35.8 ps     +14.7 ps     -46.4 ps     +11.9 ps
-Hold WNS at FF         -40.1 ps     +3.7 ps      -27.6 ps     +2.8 ps      -36.4 ps     +3.8 ps
-Cells                  63,543       64,242       63,618       64,623       63,603       64,682
-Hold buffers           \-           655          \-           963          \-           1,037
-=====================  ===========  ===========  ===========  ===========  ===========  ===========
+=====================  ============  ============  ============  ============  ============  ============
+Figure                 Release 1.0   Release 1.0   Try 10        Try 10        Try 11        Try 11
+                       ``4_1_tree``  ``4_1_cts``   ``4_1_tree``  ``4_1_cts``   ``4_1_tree``  ``4_1_cts``
+=====================  ============  ============  ============  ============  ============  ============
+Period                 941 ps        941 ps        888 ps        888 ps        888 ps        888 ps
+Setup WNS at SS        -22.0 ps      +45.8 ps      +10.6 ps      +30.7 ps      -1.8 ps       +16.5 ps
+Hold WNS at SS         -51.9 ps      +15.4 ps      -35.8 ps      +14.7 ps      -46.4 ps      +11.9 ps
+Hold WNS at FF         -40.1 ps      +3.7 ps       -27.6 ps      +2.8 ps       -36.4 ps      +3.8 ps
+Cells                  63,543        64,242        63,618        64,623        63,603        64,682
+Hold buffers           \-            655           \-            963           \-            1,037
+=====================  ============  ============  ============  ============  ============  ============
 
 The setup figure of try 11 is lower than try 10's at this stage, where
 placement estimates the clock wires, and try 11's tree holds together

@@ -117,3 +117,113 @@ reorder buffer 1 (30.3 to 32.3 ps after the mean of 268.1 ps) and split two
 leaves of slot 4's gated tree for slew (62.1 and 55.0 ps at SS). The worst
 path at SS of the final layout runs from address generator 2's register
 ``_5424_`` to ``g_bank[0].bank/request_data[25]`` (+7.0 ps).
+
+Sign-off
+--------
+
+In the clone, ``make g1125-signoff THREADS=8 SIGNOFF_FLAGS=--record`` built
+the grade's views (its LEF equal to release 1.1's, byte for byte), and the
+sign-off command ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 180 s
+   PASS  slack        36 of 36 items passed, 284 s
+   PASS  clocks       10 of 10 items passed, 514 s
+   PASS  rtl          6 of 6 items passed, 1142 s
+   figures: ... cell_area_um2=8631.1 wire_length_um=4.4346e+05 power_mw=107.48 period_ns=0.888 setup_slack_ns=0.00703 hold_slack_ns=0.00521 ...
+   SIGNOFF PASS procyon_tile_1125: 30 passed; not applicable: antenna, levels, faults, record
+
+``record`` wrote the 14 figures to ``runs/signoff.csv`` in that run. The
+sign-off figures are given below.
+
+===================================  ================  ================  ================
+Figure                               SS                TT                FF
+===================================  ================  ================  ================
+Setup WNS, ``func`` at 888 ps        +7.0 ps           +144.7 ps         +197.4 ps
+Setup WNS, ``shift`` at 4 ns         +1.919 ns         +2.032 ns         +2.084 ns
+Hold WNS, both modes                 +19.0 ps          +11.8 ps          +5.2 ps
+Mean arrival at port registers       249.7 ps          192.6 ps          160.1 ps
+Port registers from the mean         25.9 ps           19.8 ps           17.0 ps
+===================================  ================  ================  ================
+
+TNS is 0 in every mode and corner. The worst path at SS runs from
+``g_agu[2].agu/_5424_`` (centre band, clock at 287.3 ps) to
+``g_bank[0].bank/request_data[25]`` (west bank band, 219.7 ps with the
+early derate), and at TT and FF from ``m_axis_tready`` to
+``stream_out/m_axis_tdata[6]``. The two paths the plan named were timed on
+the final layout in a scratch session at SS: ``m_axis_tready`` to its
+registers +32.3 ps (``drain_reader/reserved[2]``), and ``advance`` to the
+clock gate enables +205.0 ps (``g_reorder[1].reorder/clock_gate``), since
+the gates take the clock 127 to 179 ps ahead of their registers.
+
+Clock-pin slew at TT was 45.1 ps at most (60 allowed). IR drop was 2.45%
+on VSS and 2.35% on VDD at the east reorder macro, with 4.24 and 2.12 mW
+for the macros. The deck judged 65 of the die's 325 windows with no marker
+of a judged rule, and LVS traced 65,528 nets with no open or short. Power on
+``test=workload`` at TT was 107.5 mW. Coverage on the grade's copy of the
+RTL was 99.7% of lines and 98.7% of branches, and the mutants were caught
+29 of 30 and 20 of 20, the survivor being release 1.0's held drain path.
+``bench`` built ``build/g1125/src/tb/procyon_tile_tb.sv``, and ``rtl`` read
+``build/g1125/src/rtl/*.sv`` (its ``read.ys``), so the grade's sign-off
+judged the grade's own sources (finding G1).
+
+The grade's own final checks (``make g1125-final-checks``) on its layout
+gave the figures below, and every part passed, each reject failing for its
+own reason (the SLVT copy, the chain copy, the cut chain, the wrong-corner
+model, the damaged LEF and SDC).
+
+.. code-block:: text
+
+   cells                             64918
+   slvt_pct                           20.0  (at most 32)
+   hold_buffers                       1150
+   utilization_pct                    48.6
+   registers_min_SS          204.8 ps
+   registers_max_SS          304.5 ps
+   registers_spread_SS        99.7 ps
+   CLOCK SPREAD PASSED
+   note: starting utilization 45.8%
+   note: 32 chain ends judged: free-running, no reset stage, within 50 um of the scan pin
+   FLOORPLAN CHECK PASSED
+   SCAN PASS
+   MODEL CHECK PASS
+
+``make g1125-signoff`` took 31 minutes from the views to the last check.
+Once its sign-off had written the figures, ``signoff run
+signoff/procyon_tile_1125.toml --release`` ran in the same clone beside the
+final checks and ended in 20 minutes:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS procyon_tile_1125: 31 passed; not applicable: antenna, levels, faults
+
+The clone stood at commit 9368a08 for both runs, with the grade's views
+copied into ``g1125/`` and the recorded figures in ``runs/signoff.csv``,
+as committed next. The commits after 9368a08 add those files, the records
+and the documents, and change no input of any stage.
+
+Releases 1.0 and 1.1
+--------------------
+
+A second clone at commit 1787b86 kept run 015's build folder, whose stage
+inputs all hashed equal. Release 1.1's patched source copy was made again,
+since ``tests/`` had changed (the views' unit tests), and its synthesized
+netlist and every stage of both releases were kept. ``make signoff
+THREADS=4`` rebuilt release 1.0's views with the new SDC and period
+variables, and they equalled the committed ones (``rebuilt`` 4 of 4). It
+ended in **SIGNOFF PASS** with 31 checks passed, ``lock`` and ``record``
+(16 of 16 figures) among them, and the own final checks passed (41 min).
+``make eco1-signoff THREADS=4`` ended in **SIGNOFF PASS** with 31 checks
+passed, ``frozen``, ``rebuilt`` and ``record`` among them, and its own
+final checks passed (38 min). No later commit changes an input of their
+stages or views.
+
+Not checked
+-----------
+
+The DRC deck judged the windows that the sign-off command drew. Timing
+through the macros rests on their typical-only views. The clock tree's
+balance was judged with placement estimates while it was built, and on the
+extracted layout only afterwards.

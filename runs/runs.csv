@@ -26,3 +26,5 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017_release_1_2,clean clone of b2b572e (first tree; stopped in detailed route),5_1_groute,-7.7,-12.7,-25.7,0,,8633.3,64937
 017_release_1_2,clean clone moved to c365951 (second tree),5_1_groute,+19.7,0,-8.7,0,,8625.4,64867
 017_release_1_2,clean clone moved to c365951 (second tree),5_3_eco failed (DRT-1231 pin access),+6.3,0,-9.3,,,8625.4,64867
+017_release_1_2,clean clone moved to 9368a08 (third try of 5_3_eco),6_final signoff PASS,+7.0,0,+5.2,0,0,8631.1,64918
+017_release_1_2,second clone of 1787b86 with run 015's build (make signoff; make eco1-signoff),6_final signoff PASS (releases 1.0 and 1.1),+47.5,0,+5.0,0,0,8567.5,64490

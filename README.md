@@ -2,7 +2,8 @@
 
 Procyon-CGRA is the loop-accelerator tile of a 5G baseband DSP fabric: one
 flat ASAP7 macro on one clock (`clk`, 941 ps, 1.0625 GHz) that runs
-modulo-scheduled loops. Configuration, fill and drain packets arrive on a
+modulo-scheduled loops, with a 1.125 GHz speed grade (888 ps) built from
+the same RTL in the same outline. Configuration, fill and drain packets arrive on a
 128-bit AXI4-Stream input, and drained words and a completion packet leave on
 a 128-bit output. Inside, four address generators feed eight 256x64
 scratchpad banks through a request crossbar, two reorder buffers release
@@ -32,22 +33,75 @@ lanes). Placement has not changed since.
 
 ## Releases
 
-Two releases stand in this repository. The repository carries no tags, so
-each is named by its commit.
+Three releases stand in this repository. The repository carries no tags,
+so each is named by its commit.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in run 015 |
-| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015) |
+| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017 |
+| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in run 017 |
+| 1.2 | the commit that records run 017 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017) |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
-constraints are unchanged in release 1.1. Release 1.1 is built by `make
+constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
 eco1-signoff`, which runs release 1.0's stages, then the ECO on release
 1.0's final database, the ECO's views, the sign-off command with
 `signoff/procyon_tile_eco1.toml`, and the project's own final checks on the
 ECO's layout. The ECO's changes to the RTL, model, testbench and vectors
 are patches in `eco/eco1/`, applied by make to a copy in `build/eco1/src/`
-(`doc/specification.rst` section 12).
+(`doc/specification.rst` section 12). Release 1.2 is built by `make
+g1125-signoff`: release 1.1's patched sources copied to `build/g1125/src/`,
+synthesis at 888 ps, release 1.0's outline and floorplan stages, its own
+clock tree, release 1.0's routing and ECO stages, the grade's views, the
+sign-off command with `signoff/procyon_tile_1125.toml`, and the grade's own
+final checks (`doc/specification.rst` section 13).
+
+### Release 1.2
+
+Run 017 (`runs/017_release_1_2.rst`) built the grade from a clean clone
+beside the locked folder with an empty build folder, moved forward through
+the commits that changed its clock tree and ECO stages. In that clone, `make
+g1125` ran every stage with 8 threads. From synthesis to GDS it took 3 h
+45 min of wall time on this machine beside other runs, including a first
+tree that was stopped in its detailed route, two tries of the first ECO
+stage that stopped on a pin without an access point (the net of the first
+was entered into the stage's access file by hand, as the stage now does
+itself), and a repeated run of the floorplan to scan stages that gave
+byte-identical databases. Then `make g1125-signoff THREADS=8 SIGNOFF_FLAGS=--record` built the
+views and ended in **SIGNOFF PASS** with 30 checks passed (`frozen`,
+`rebuilt`, `goals`, `equiv` and `rtl` among them) and the grade's own final
+checks passed. `signoff run signoff/procyon_tile_1125.toml --release` then ended in
+**SIGNOFF PASS** with 31 checks passed, `record` (16 of 16 figures) among
+them, and nothing open. In a second clone that kept run 015's build
+folder, in which no input of their layout stages had changed, `make
+signoff` and `make eco1-signoff` ended in **SIGNOFF PASS** with 31 checks
+each, `record` among them, and their own final checks passed; their views
+were rebuilt with the new SDC and period variables and equal the committed
+ones.
+
+The grade's targets are the specification's at 888 ps. Its figures, from
+run 017, are given beside release 1.1's (run 015, at 941 ps).
+
+| Target (block implementation specification) | Release 1.2 at 888 ps | Release 1.1 at 941 ps | Source |
+|---|---|---|---|
+| Clock 1.125 GHz (888 ps) in `func`, 4 ns in `shift` | setup WNS +7.0 ps at SS, +144.7 at TT, +197.4 at FF; `shift` +1.92 ns at SS; TNS 0 everywhere | +43.4 ps at SS, +190.2 at TT, +252.5 at FF; `shift` +1.90 ns | sign-off `slack` |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | +19.0 ps at SS, +11.8 at TT, +5.2 at FF, both modes | +13.3 ps at SS, +9.4 at TT, +5.1 at FF | sign-off `slack` |
+| Throughput at II = 1: at least 1.0 iteration per cycle | 1.0000 (the locked bench at 888 ps) | 1.0000 | sign-off `goals` |
+| Static IR drop at most 3% per rail (4.24 and 2.12 mW macros) | 2.45% (17.2 mV) VSS, 2.35% (16.5 mV) VDD, at the east reorder macro | 2.31% (4 and 2 mW) | sign-off `ir` |
+| Signals on M1 to M7 | signals on M2 to M7 (443,457 um); no short, no open | M2 to M7 | sign-off `routing` |
+| DRC and LVS clean | 0 markers of judged rules on the 65 windows of 325 the deck drew; LVS 7 of 7 | 0 markers, LVS 7 of 7 | sign-off `drc`, `lvs` |
+| Clock-pin slew at most 60 ps at TT; port registers within 5% of the period of their mean | 45.1 ps; port registers within 25.9 ps of their mean at SS (44.4 allowed) | 56.3 ps; 13.1 ps (47.05 allowed) | sign-off `clocks` |
+| Clock tree at SS: insertion at most 340 ps, spread at most 100 ps (section 13.3) | 204.8 to 304.5 ps, spread 99.7 ps | 367.3 ps, 135.4 ps (release 1.0: 354.7 ps, 123.1 ps) | own `make g1125-final-checks` |
+| SLVT at most 32% of cells | 20.0% | 21.2% | own final checks |
+| Release 1.1's outline, pins, pin order | ports, pins, pin order and outline kept against release 1.0's pin stage; die 249.48 x 125.82 um; LEF equal to release 1.1's | 249.48 x 125.82 um | sign-off `frozen`, `goals` |
+| Cell ceiling 100,000 | 64,918 cells, 1,150 hold buffers | 64,882 cells, 813 hold buffers | sign-off `size` |
+| Bench, coverage, mutants | 12 of 12 at 888 ps, RTL and both netlists; 99.7% lines, 98.7% branches; 29/30 and 20/20 | 12 of 12; 99.7% lines, 98.7% branches; 29/30 and 20/20 | sign-off `bench`, `coverage`, `mutants` |
+| Power (no limit) | 107.5 mW at TT at 1.125 GHz | 101.6 mW at 1.0625 GHz | sign-off `power` |
+
+![The 1.125 GHz grade](doc/images/procyon_tile_1125.png)
+
+The grade's layout (run 017, `make g1125-image`), drawn as the overview
+above: the same macros and pins, with the grade's own placement and routing.
 
 ### Release 1.1
 
@@ -99,7 +153,7 @@ checks passed and nothing open. Commit 6f6325c holds that tree with the
 figures of its `--record` run in `runs/signoff.csv`. Run 015 rebuilt it
 from an empty build folder and found all 16 recorded figures equal.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Figures come from run 014 (`runs/014_release_1_0.rst`). Timing is
 sign-off's, on the extracted layout with propagated clocks, 5% OCV on cells
@@ -170,7 +224,38 @@ configuration with `[frozen]` and goals; the review findings E1 to E5, each
 with its test or run (`doc/design_review.rst`); the integration notes for
 release 1.1 (`doc/integration.rst` section 10).
 
+Closed in release 1.2: the 1.125 GHz grade's sources and generated
+`design.json` with its check and reject (G1); release 1.0's outline as
+fixed figures with a floorplan check that holds them (G3); the clock tree by
+band, with its targets derived and measured (`doc/specification.rst`
+section 13); the grade's stages from synthesis at 888 ps to GDS, with ECO
+stages that rerun on a pin left without an access point; hand-off SDCs, SDC
+check and model check at each mode's own period from make variables, with
+releases 1.0 and 1.1 rebuilding their views unchanged (G4); the grade's
+views under `g1125/`; its sign-off configuration with `[frozen]` on ports,
+pins, pin order and outline (G5); the integration notes for the grade with
+its mean clock arrival (G2, `doc/integration.rst` section 11); the review
+rows G1 to G5; CI with the grade's bench and flow through placement.
+
 Open, and weaknesses found along the way:
+
+- The grade's worst setup path at SS keeps 7.0 ps, from address generator
+  2 in the centre band to a request register of bank 0 in the west bank
+  band, and its clock spread meets the 100 ps target by 0.3 ps. The bank
+  bands' early leaves (down to 204.8 ps) and the centre band's late ones
+  (up to 304.5 ps) meet on exactly such paths.
+- The grade's tree is balanced with placement estimates of the clock
+  wires. Its first full run showed that a tree that balances there can
+  drift by up to 90 ps once routed (run 016); the committed tree held
+  within 246.7 to 281.5 ps of group mean arrival on the extracted layout,
+  but nothing rebalances it after routing.
+- The grade takes 1,150 hold buffers, 350 more than release 1.0, most of
+  them at macro inputs whose writing flops now sit nearer to the macros'
+  clocks.
+- The grade's first ECO stage stopped twice on a pin without an access
+  point (DRT-1231) before it routed clean, which cost two 25-minute tries.
+  The first of these ran before the retry was in the stage, and its net was
+  entered into the access file by hand (run 017).
 
 - Hold at FF is the thinnest margin (+5.0 ps in release 1.0, +5.1 in
   release 1.1). The ECO stages repair to 5 ps on extracted parasitics.
@@ -222,11 +307,14 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's unit tests and the view-check's unit tests, regenerates
 the bench vectors and compares them with the committed ones, runs `signoff`
 on the lock, the design, the testbench, the coverage and the mutants, does
-the same for release 1.1's patched model, vectors and bench, runs
-the four-state check and its planted fault, takes the flow through
-synthesis, floorplan and placement with its gate checks, runs early
-sign-off on the placed database, and holds the placed design to the
-floorplan targets. Other targets:
+the same for release 1.1's patched model, vectors and bench, checks the
+1.125 GHz grade's generated `design.json` (and that a damaged generator is
+caught) and runs its bench at 888 ps, runs the four-state check and its
+planted fault, and then takes release 1.0's flow and the grade's side by
+side through synthesis, floorplan and placement with their gate checks,
+early sign-off on each placed database, and the floorplan checks (the
+grade's with the fixed outline, each with its rejected copies). Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -244,6 +332,12 @@ floorplan targets. Other targets:
 | `make eco1-views`, `make eco1-views-update` | release 1.1's views in `build/eco1/views/`, and their LEF and Liberty copied to `eco1/lef/` and `eco1/lib/` |
 | `make eco1-signoff` | release 1.0's stages, the ECO, its views, `signoff` with `signoff/procyon_tile_eco1.toml` and the own final checks on the ECO's layout (about 80 min after release 1.0's stages in run 015; outside CI) |
 | `make eco1-image` | the picture of the ECO's changed cells and wires |
+| `make g1125-src`, `make g1125-design-check`, `make g1125-lock-bench` | the grade's sources in `build/g1125/src/`, its generated `design.json` against the locked one, its bench under sign-off at 888 ps (in CI) |
+| `make g1125-place`, `make g1125-early`, `make g1125-floorplan-check` | the grade through placement in `build/g1125/flow/`, early sign-off and the fixed-outline floorplan check (in CI) |
+| `make g1125` | the grade's stages to `build/g1125/final/6_final.gds`; `g1125-cts`, `g1125-groute`, `g1125-route`, `g1125-eco` stop earlier |
+| `make g1125-views`, `make g1125-views-update` | the grade's views in `build/g1125/views/` at 888 ps, and their LEF and Liberty copied to `g1125/lef/` and `g1125/lib/` |
+| `make g1125-signoff` | the grade's stages, views, `signoff` with `signoff/procyon_tile_1125.toml` and the grade's own final checks (`make g1125-final-checks`); outside CI |
+| `make g1125-image` | the grade's layout picture |
 | `make overview-image`, `make routed-image`, `make layout-image` | the layout picture above, the routed picture with the supply mesh, and a placement picture by unit |
 
 Required tools: the machine's `signoff` command (the project's sign-off;
