@@ -40,7 +40,7 @@ so each is named by its commit.
 |---|---|---|---|
 | 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017 |
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in run 017 |
-| 1.2 | the commit that records run 017 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017) |
+| 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017) |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
 constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
@@ -58,7 +58,8 @@ final checks (`doc/specification.rst` section 13).
 
 ### Release 1.2
 
-Run 017 (`runs/017_release_1_2.rst`) built the grade from a clean clone
+Release 1.2 is commit 38f7c79, and the figures of this section come from
+its run. Run 017 (`runs/017_release_1_2.rst`) built the grade from a clean clone
 beside the locked folder with an empty build folder, moved forward through
 the commits that changed its clock tree and ECO stages. In that clone, `make
 g1125` ran every stage with 8 threads. From synthesis to GDS it took 3 h
