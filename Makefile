@@ -21,6 +21,9 @@ include $(sort $(wildcard mk/eco/*.mk))
 # The speed grades start from the ECO's patched sources.
 include $(sort $(wildcard mk/grade/*.mk))
 
+# The compact tile starts from the ECO's patched sources too.
+include $(sort $(wildcard mk/compact/*.mk))
+
 # ---------------------------------------------------------------- model check
 model:
 	$(MAKE) -C model/loadpath model
@@ -38,15 +41,21 @@ coverage:
 
 # ---------------------------------------------------------------- continuous integration
 
-# Release 1.0's flow and the grade's run side by side, each with its
-# gate checks, early sign-off and floorplan check on the placed database.
-.PHONY: check-release-flow check-g1125-flow
+# Release 1.0's flow, the grade's and the compact tile's run side by side,
+# each with its gate checks, early sign-off and floorplan check on the
+# placed database. The compact tile's bench is release 1.1's run list on a
+# copy of the same sources at the same period, which eco1-lock-bench runs.
+.PHONY: check-release-flow check-g1125-flow check-compact-flow
 check: model-test views-test cases lock-bench eco1-model-test eco1-cases eco1-lock-bench \
-       g1125-design-check g1125-design-rejects g1125-lock-bench mutants coverage fourstate fourstate-fault
-	$(MAKE) --no-print-directory -j2 check-release-flow check-g1125-flow
+       g1125-design-check g1125-design-rejects g1125-lock-bench compact-design-check compact-design-rejects \
+       mutants coverage fourstate fourstate-fault
+	$(MAKE) --no-print-directory -j3 check-release-flow check-g1125-flow check-compact-flow
 
 check-release-flow:
 	$(MAKE) --no-print-directory place early floorplan-check floorplan-check-rejects
 
 check-g1125-flow:
 	$(MAKE) --no-print-directory g1125-place g1125-early g1125-floorplan-check g1125-floorplan-check-rejects
+
+check-compact-flow:
+	$(MAKE) --no-print-directory compact-place compact-early compact-floorplan-check compact-floorplan-check-rejects

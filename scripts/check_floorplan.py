@@ -3,6 +3,7 @@
 # Floorplan, pin and scan targets on a placed database
 # ==========================================================================
 
+import math
 import os
 import sys
 
@@ -37,7 +38,7 @@ def router_order():
 
 
 class Check:
-    def __init__(self, path, die=None):
+    def __init__(self, path, die=None, utilization=None, io_band=IO_BAND):
         self.db = odb.dbDatabase.create()
         odb.read_db(self.db, path)
         self.block = self.db.getChip().getBlock()
@@ -45,6 +46,8 @@ class Check:
         self.core = self.block.getCoreArea()
         self.die = self.block.getDieArea()
         self.fixed_die = die
+        self.utilization = utilization
+        self.io_band = io_band
         self.failures = []
         self.notes = []
 
@@ -77,6 +80,10 @@ class Check:
         if self.fixed_die is None:
             self.expect(UTILIZATION - 0.01 <= start <= UTILIZATION,
                         f"starting utilization {100 * start:.1f}% is not {100 * UTILIZATION:.0f}%")
+        elif self.utilization is not None:
+            self.expect(abs(100 * start - self.utilization) <= 1.0,
+                        f"starting utilization {100 * start:.1f}% is not {self.utilization:g}% "
+                        f"within one point")
         # Fill cells are left out: on the final database they cover every
         # free site.
         area = sum(self.um(i.getMaster().getWidth()) * self.um(i.getMaster().getHeight())
@@ -116,9 +123,9 @@ class Check:
         if len(banks) != 8:
             return
         bottom = min(b.getBBox().yMin() for b in banks)
-        self.expect(self.um(bottom - self.core.yMin()) >= IO_BAND,
+        self.expect(self.um(bottom - self.core.yMin()) >= self.io_band,
                     f"bank row starts {self.um(bottom - self.core.yMin()):.2f} um above the core, "
-                    f"inside the {IO_BAND} um I/O band")
+                    f"inside the {self.io_band} um I/O band")
         for pair in range(4):
             west, east = banks[2 * pair], banks[2 * pair + 1]
             self.expect(west.getOrient() == "MY" and east.getOrient() == "R0",
@@ -334,26 +341,68 @@ class Check:
         return 1 if self.failures else 0
 
 
-def die_size(text):
-    """WIDTHxHEIGHT in um, or None when the text is not one."""
+USAGE = ("usage: openroad -python scripts/check_floorplan.py [--chains] "
+         "[--die WIDTHxHEIGHT [--utilization PCT]] [--io-band UM] DATABASE.odb")
+
+
+def positive(text):
+    """A finite number above zero, or None."""
     try:
-        width, height = (float(value) for value in text.split("x"))
+        value = float(text)
     except ValueError:
         return None
-    return width, height
+    return value if math.isfinite(value) and value > 0 else None
+
+
+def die_size(text):
+    """WIDTHxHEIGHT in um, or None when the text is not one."""
+    sizes = [positive(value) for value in text.split("x")]
+    if len(sizes) != 2 or None in sizes:
+        return None
+    return tuple(sizes)
+
+
+def command_line(arguments):
+    """The database and the options given, or None for a malformed line."""
+    readers = {"--die": die_size, "--utilization": positive, "--io-band": positive}
+    options = {}
+    databases = []
+    remaining = list(arguments)
+    while remaining:
+        argument = remaining.pop(0)
+        if argument in options:
+            return None
+        if argument == "--chains":
+            options[argument] = True
+        elif argument in readers:
+            value = readers[argument](remaining.pop(0)) if remaining else None
+            if value is None:
+                return None
+            options[argument] = value
+        elif argument.startswith("-"):
+            return None
+        else:
+            databases.append(argument)
+    if len(databases) != 1:
+        return None
+
+    # The utilization target applies to a fixed die only: a derived die
+    # is held to the specification's 46%.
+    utilization = options.get("--utilization")
+    if utilization is not None and ("--die" not in options or utilization >= 100):
+        return None
+    return databases[0], options
 
 
 if __name__ == "__main__":
-    arguments = [a for a in sys.argv[1:] if a != "--chains"]
-    die = None
-    if len(arguments) == 3 and arguments[0] == "--die":
-        die = die_size(arguments[1])
-        arguments = arguments[2:] if die else arguments
-    if len(arguments) != 1:
-        print("usage: openroad -python scripts/check_floorplan.py [--chains] [--die WIDTHxHEIGHT] DATABASE.odb")
+    parsed = command_line(sys.argv[1:])
+    if parsed is None:
+        print(USAGE)
         status = 2
     else:
-        status = Check(arguments[0], die).run("--chains" in sys.argv[1:])
+        database, options = parsed
+        status = Check(database, options.get("--die"), options.get("--utilization"),
+                       options.get("--io-band", IO_BAND)).run("--chains" in options)
     # openroad -python turns any SystemExit into status 1, so exit directly.
     sys.stdout.flush()
     os._exit(status)
