@@ -34,6 +34,9 @@ proc instances_of {master} {
 proc on_site {x} {
     return [expr {$::core_x0 + ceil(round(($x - $::core_x0) / 0.054 * 1000) / 1000.0) * 0.054}]
 }
+proc below_site {x} {
+    return [expr {$::core_x0 + floor(round(($x - $::core_x0) / 0.054 * 1000) / 1000.0) * 0.054}]
+}
 proc on_row {y} {
     return [expr {ceil(round($y / 2.16 * 1000) / 1000.0) * 2.16 + 0.048}]
 }
@@ -41,11 +44,13 @@ proc on_row {y} {
 # ---------------------------------------------------------------- scratchpad banks
 
 # Four pairs along the south with 12 um channels, the west bank of each
-# pair mirrored so that both face the channel. The I/O band below them is
-# cut from release 1.0's 15 um to about 12 um, which gives the centre band
-# 4.3 um more height. The stream registers, the input FIFO and the output
-# packer fill the I/O band, and fill, drain and the crossbars go to the
-# bank band around the macros.
+# pair mirrored so that both face the channel. The outer pairs stand flush
+# with the core's west and east edges, where the trial left the outer gaps
+# empty, so the three gaps between pairs widen to 11.4 um. The I/O band
+# below the banks is cut from release 1.0's 15 um to about 12 um, which
+# gives the centre band 4.3 um more height. The stream registers, the
+# input FIFO and the output packer fill the I/O band, and fill, drain and
+# the crossbars go to the bank band around the macros.
 set banks [instances_of fakeram_256x64]
 if {[llength $banks] != 8} {
     error "expected 8 fakeram_256x64 instances, found [llength $banks]"
@@ -55,35 +60,42 @@ lassign [size_of fakeram_256x64] bank_width bank_height
 set channel     12.0
 set io_band     11.5
 set pair_width  [expr {2 * $bank_width + $channel}]
-set pair_gap    [expr {($core_x1 - $core_x0 - 4 * $pair_width) / 5}]
+set pair_gap    [expr {($core_x1 - $core_x0 - 4 * $pair_width) / 3}]
 set bank_y      [on_row [expr {$core_y0 + $io_band}]]
 
+set channel_x {}
 for {set pair 0} {$pair < 4} {incr pair} {
-    set west_x [on_site [expr {$core_x0 + $pair_gap + $pair * ($pair_width + $pair_gap)}]]
+    set west_x [on_site [expr {$core_x0 + $pair * ($pair_width + $pair_gap)}]]
     set east_x [on_site [expr {$west_x + $bank_width + $channel}]]
+    if {$pair == 3} {
+        set east_x [below_site [expr {$core_x1 - $bank_width}]]
+        set west_x [below_site [expr {$east_x - $channel - $bank_width}]]
+    }
     place_macro -macro_name [lindex $banks [expr {2 * $pair}]] \
         -location [list $west_x $bank_y] -orientation MY
     place_macro -macro_name [lindex $banks [expr {2 * $pair + 1}]] \
         -location [list $east_x $bank_y] -orientation R0
+    lappend channel_x [expr {$west_x + $bank_width + $channel / 2}]
 }
 
 # ---------------------------------------------------------------- reorder buffers
 
 # West and east of the operand network, pins facing it, at the middle of
-# the centre band. The 36 um between them hold the network and the rows
-# for the reorder macros' hold buffers.
+# the centre band. Each stands over the channel of an inner bank pair, not
+# over a bank: in the trial the east one stood over bank 4, so M2 and M4
+# crossed that column on only 38 um of the 108 um core height, and all of
+# the global route's overflow lay there. The network between them is
+# 48.5 um wide and keeps the rows for the reorder macros' hold buffers.
 set reorders [instances_of fakeregfile_64x64]
 if {[llength $reorders] != 2} {
     error "expected 2 fakeregfile_64x64 instances, found [llength $reorders]"
 }
 
 lassign [size_of fakeregfile_64x64] reorder_width reorder_height
-set network_width 36.0
-set centre_x  [expr {($core_x0 + $core_x1) / 2}]
 set band_y0   [expr {$bank_y + $bank_height}]
 set reorder_y [on_row [expr {($band_y0 + $core_y1 - $reorder_height) / 2}]]
-set west_x    [on_site [expr {$centre_x - $network_width / 2 - $reorder_width}]]
-set east_x    [on_site [expr {$centre_x + $network_width / 2}]]
+set west_x    [on_site [expr {[lindex $channel_x 1] - $reorder_width / 2}]]
+set east_x    [on_site [expr {[lindex $channel_x 2] - $reorder_width / 2}]]
 
 place_macro -macro_name [lindex $reorders 0] -location [list $west_x $reorder_y] -orientation MY
 place_macro -macro_name [lindex $reorders 1] -location [list $east_x $reorder_y] -orientation R0
@@ -99,7 +111,7 @@ foreach name [concat $banks $reorders] {
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
-puts $out [format "pair gap %.3f um, bank row %.3f to %.3f um, centre band %.3f um high" \
+puts $out [format "gap between pairs %.3f um, bank row %.3f to %.3f um, centre band %.3f um high" \
     $pair_gap $bank_y [expr {$bank_y + $bank_height}] [expr {$core_y1 - $bank_y - $bank_height}]]
 close $out
 puts [exec cat $build/reports/2_2_macros.place]

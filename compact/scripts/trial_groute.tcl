@@ -27,6 +27,7 @@ report_bands trial_placed
 pin_access
 global_route \
     -skip_large_fanout_nets 1000 \
+    -allow_congestion \
     -congestion_iterations 50 \
     -congestion_report_file $build/reports/trial_groute.congestion \
     -verbose
@@ -35,6 +36,9 @@ estimate_parasitics -global_routing
 report_stage trial_groute
 
 # ---------------------------------------------------------------- maps
+
+# A trial that overflows still reports its timing and maps, and the
+# overflow stands in the log's final congestion report.
 
 # Routing and placement density maps on a 5.4 um grid, for the record's
 # pictures.
