@@ -10,7 +10,8 @@ read_constraints $sdc
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # ---------------------------------------------------------------- placed
 
@@ -34,18 +35,5 @@ global_route \
 
 estimate_parasitics -global_routing
 report_stage trial_groute
-
-# ---------------------------------------------------------------- maps
-
-# A trial that overflows still reports its timing and maps, and the
-# overflow stands in the log's final congestion report.
-
-# Routing and placement density maps on a 5.4 um grid, for the record's
-# pictures.
-foreach map {Routing Placement} {
-    gui::set_heatmap $map GridX 5.4
-    gui::set_heatmap $map GridY 5.4
-    gui::dump_heatmap $map $build/reports/trial_groute.[string tolower $map].csv
-}
 
 save_stage trial_groute

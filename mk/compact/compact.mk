@@ -114,7 +114,7 @@ $(eval $(call compact_stage,3_1_place,2_6_scan,compact/scripts/3_1_place.tcl))
 $(eval $(call compact_stage,3_2_repair,3_1_place,flow/scripts/3_2_repair.tcl))
 $(eval $(call compact_stage,3_3_scan,3_2_repair,flow/scripts/3_3_scan.tcl))
 $(eval $(call compact_stage,4_1_cts,3_3_scan,g1125/scripts/4_1_cts.tcl))
-$(eval $(call compact_stage,5_1_groute,4_1_cts,flow/scripts/5_1_groute.tcl))
+$(eval $(call compact_stage,5_1_groute,4_1_cts,compact/scripts/5_1_groute.tcl))
 $(eval $(call compact_stage,5_2_droute,5_1_groute,flow/scripts/5_2_droute.tcl))
 
 # The trial: global route of the scan-stitched placement, before any tree.
