@@ -227,27 +227,86 @@ off as before.
 |       |          |                                                | comparison of the project's own.     |                            |
 +-------+----------+------------------------------------------------+--------------------------------------+----------------------------+
 
+
+1.3 Compact tile findings
+-------------------------
+
+The findings against the plan of the compact tile of release 1.3 (block
+specification, section 14) are listed in the table below. They belong to
+the compact tile alone, and releases 1.0, 1.1 and 1.2 are built and signed
+off as before. C3 collects three figures of the plan that were corrected.
+
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+| ID    | Severity | Failing case                               | Fix                                  | Test or run                        |
++=======+==========+============================================+======================================+====================================+
+| C1    | high     | The plan put the compact centre band at    | Figures restated from the built      | Trial record (run 018): placed WNS |
+|       |          | about 50 by 216 um against 58 by 247 um.   | layout. The I/O band is cut to 11.93 | and TNS at SS, density by band,    |
+|       |          | Release 1.0 as built has the I/O band to   | um, and the bank band's channels and | global route overflow and          |
+|       |          | 17.33 um and the bank band to 59.33 um, so | gaps take the logic that the data    | congestion map of floorplans A and |
+|       |          | its centre band is 65.4 by 247.3 um        | flow puts at the banks. The first    | B; routed sign-off of the compact  |
+|       |          | (15,710 um² without the reorder macros).   | run is a trial through global route  | tile (run 019)                     |
+|       |          | Kept at those heights, the compact centre  | at the fixed outline, and a miss is  |                                    |
+|       |          | band is 49.75 by 216 um (10,278 um²). The  | met by a new floorplan, never a      |                                    |
+|       |          | whole cut falls on the centre, whose       | larger outline (block specification, |                                    |
+|       |          | density rises by a factor of about 1.5,    | sections 14.3 and 14.5). Three       |                                    |
+|       |          | from about 35% to about 53%, under a       | well-founded floorplans that miss    |                                    |
+|       |          | placement density of 0.60, with the        | leave a pending row.                 |                                    |
+|       |          | operand network at its middle.             |                                      |                                    |
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+| C2    | medium   | The specification fixes 46% starting       | The outline and a starting           | ``make compact-floorplan-check``   |
+|       |          | utilization, and release 1.0's floorplan   | utilization of 60% are the compact   | on the placed database, and ``make |
+|       |          | check holds it (45% to 46%). At 216 by 108 | tile's requirement in place of 46%,  | compact-floorplan-check-rejects``  |
+|       |          | um the start is 60.0%, so that check fails | with the outline goal locked at      | (outline, pin order, utilization), |
+|       |          | by 14 points, and the plan only reported   | 24,032.6 um². Its floorplan check    | both in CI                         |
+|       |          | the figure, as the grade did for its 0.2   | holds the die and core to the fixed  |                                    |
+|       |          | point difference.                          | figures and the start to 60% within  |                                    |
+|       |          |                                            | one point (block specification,      |                                    |
+|       |          |                                            | section 14.2).                       |                                    |
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+| C3    | low      | The plan gave the south pin pitch as 0.82  | Figures corrected (block             | pin table of the integration notes |
+|       |          | um against 0.94 um. The pin script spreads | specification, section 14.4). Hold   | (section 12.2) against the compact |
+|       |          | the 264 pins at 0.768 or 0.816 um on the   | buffers are counted by cause, as in  | tile's LEF; hold census of the     |
+|       |          | M5 grid, and release 1.0's pitch is 0.912  | the grade (block specification,      | compact tile's sign-off (run 019)  |
+|       |          | um. The plan also cited channel figures (0 | section 14.6).                       |                                    |
+|       |          | and 9 hold buffers) from runs 010 and 012, |                                      |                                    |
+|       |          | which had 3,675 hold buffers, not the      |                                      |                                    |
+|       |          | released 800 or the grade's 1,150.         |                                      |                                    |
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+
+
 2 Checks
 ========
 
 The checks in the table that are not bench runs are listed below.
 
-===========================  ===================================================
-Check                        Content
-===========================  ===================================================
-``make model``               Murphi model of the load path
-``make model-test``          unit tests of the Python reference model
-``make fourstate``           four-state simulation, with no unknown control
-                             output after reset
-``signoff run --early``      constraints and taps of the placed design, in CI
-``make eco1-model-test``     unit tests of the patched reference model
-``make eco1-final-checks``   SLVT share, chain ends, scan flush and model check
-                             on the ECO's layout
-``make eco1-signoff``        the ECO's full sign-off and its own final checks
-``make g1125-design-check``  the grade's ``design.json`` against the locked one
-``make g1125-final-checks``  SLVT share, clock insertion and spread, floorplan
-                             with the fixed outline, chain ends, scan flush,
-                             model, LEF and SDC checks on the grade's layout
-``make g1125-signoff``       the grade's full sign-off and its own final checks
-runs/                        records of the placed and routed runs
-===========================  ===================================================
+================================  ===================================================
+Check                             Content
+================================  ===================================================
+``make model``                    Murphi model of the load path
+``make model-test``               unit tests of the Python reference model
+``make fourstate``                four-state simulation, with no unknown control
+                                  output after reset
+``signoff run --early``           constraints and taps of the placed design, in CI
+``make eco1-model-test``          unit tests of the patched reference model
+``make eco1-final-checks``        SLVT share, chain ends, scan flush and model check
+                                  on the ECO's layout
+``make eco1-signoff``             the ECO's full sign-off and its own final checks
+``make g1125-design-check``       the grade's ``design.json`` against the locked one
+``make g1125-final-checks``       SLVT share, clock insertion and spread, floorplan
+                                  with the fixed outline, chain ends, scan flush,
+                                  model, LEF and SDC checks on the grade's layout
+``make g1125-signoff``            the grade's full sign-off and its own final checks
+``make compact-design-check``     the compact tile's ``design.json`` against the
+                                  locked one, in CI
+``make compact-floorplan-check``  fixed outline, starting utilization of 60% within
+                                  one point, macros, pins and layers on the compact
+                                  tile's placed database, with its three rejects
+                                  (``make compact-floorplan-check-rejects``), in CI
+``make compact-final-checks``     SLVT share, clock insertion and spread (330 and
+                                  110 ps at SS), floorplan with the fixed outline,
+                                  chain ends, scan flush, model, LEF and SDC checks
+                                  on the compact tile's layout
+``make compact-signoff``          the compact tile's full sign-off and its own final
+                                  checks
+runs/                             records of the placed and routed runs
+================================  ===================================================

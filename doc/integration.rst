@@ -15,7 +15,9 @@ off on its own against the port budgets of section 6.
 The measured figures come from run 014, release 1.0 (``runs/014_release_1_0.rst``),
 and every such figure stands in a table column marked with the run number
 (014), so that a later run can replace the column. Section 10 gives what
-release 1.1 (run 015) changes.
+release 1.1 (run 015) changes, section 11 the 1.125 GHz grade of release
+1.2 (run 017), and section 12 the compact tile of release 1.3, which has
+an outline and pin positions of its own.
 
 
 1 Macro
@@ -657,3 +659,153 @@ layout in both modes at SS and FF (run 017). The macro power for the IR
 analysis is 4.24 mW a bank and 2.12 mW a reorder macro, scaled with the
 clock.
 
+
+12 Release 1.3: compact tile
+============================
+
+Release 1.3 is the compact tile for the SoC's cost-down part, which runs
+the fabric at 1.0625 GHz in a smaller area. It has release 1.1's function,
+saturation flag included, and is rebuilt from the RTL at 941 ps in a fixed
+outline that is 23.4% smaller than release 1.0's (block specification,
+section 14). Its ports, pin order, pin edges, pin layer and shape, port
+budgets, modes and reset are those of releases 1.0 and 1.1. Its outline,
+pin positions, supply straps, clock arrival and timing models are its own,
+so it does not take the place of releases 1.0 to 1.2 in a top, and the top
+must be floorplanned and timed with the compact tile's views.
+
+12.1 Outline and supply
+-----------------------
+
+The tile is a rectangle of 218.16 x 110.16 um (24,032.5 um²) with its
+origin at the lower-left corner. The core is inset by 1.08 um on each side
+and measures 216.00 x 108.00 um. Orientation, routing over the tile and
+keep-out are as in sections 1.1 and 1.3.
+
+The power grid is release 1.0's, with the same layers, widths, first
+centres and pitch, so the smaller die holds fewer straps. The straps are
+listed below, with their centres in R0. Each of the 20 M9 straps must be
+tied to the top's grid along its length, as in section 2.1.
+
+=====  =====  ==========  ======  =========  =============  =========  ===================
+Net    Layer  Direction   Straps  Width      First centre   Pitch      Span
+=====  =====  ==========  ======  =========  =============  =========  ===================
+VDD    M9     vertical    10      1.60 um    x = 8.28 um    21.60 um   y = 1.071 to 109.089
+VSS    M9     vertical    10      1.60 um    x = 5.08 um    21.60 um   y = 1.071 to 109.089
+VDD    M8     horizontal  5       1.60 um    y = 8.40 um    21.60 um   x = 1.08 to 217.08
+VSS    M8     horizontal  5       1.60 um    y = 3.00 um    21.60 um   x = 1.08 to 217.08
+=====  =====  ==========  ======  =========  =============  =========  ===================
+
+12.2 Signal pins
+----------------
+
+The 299 signal pins keep the edges, order, layer (M5) and shape
+(0.024 x 0.432 um) of section 1.2. Release 1.0's pin script spreads the
+264 south pins over the shorter edge, from 5 um to the die width less
+5 um, and snaps each to the M5 grid, so adjacent pins stand 0.768 or
+0.816 um apart instead of 0.912 um. The north pins keep their pitch of
+2.880 um about ``clk`` at the centre of the edge. The positions follow from
+the die width and the pin script alone and are the same in every build.
+
+The south edge holds the pins below, from west to east. Positions are pin
+centres in R0, in um from the west edge, and bit numbers rise from west to
+east within each group.
+
+=========================  ===  =====  ==========  ==========  ===============
+South pins                 Dir  Count  West        East        Pitch
+=========================  ===  =====  ==========  ==========  ===============
+``s_axis_tdata[7:0]``      in   8      5.004       10.524      0.768, 0.816
+``m_axis_tdata[7:0]``      out  8      11.340      16.860      0.768, 0.816
+``s_axis_tdata[15:8]``     in   8      17.676      23.196      0.768, 0.816
+``m_axis_tdata[15:8]``     out  8      24.012      29.532      0.768, 0.816
+``s_axis_tdata[23:16]``    in   8      30.348      35.868      0.768, 0.816
+``m_axis_tdata[23:16]``    out  8      36.636      42.204      0.768, 0.816
+``s_axis_tdata[31:24]``    in   8      42.972      48.540      0.768, 0.816
+``m_axis_tdata[31:24]``    out  8      49.308      54.876      0.768, 0.816
+``s_axis_tdata[39:32]``    in   8      55.644      61.212      0.768, 0.816
+``m_axis_tdata[39:32]``    out  8      61.980      67.548      0.768, 0.816
+``s_axis_tdata[47:40]``    in   8      68.316      73.836      0.768, 0.816
+``m_axis_tdata[47:40]``    out  8      74.652      80.172      0.768, 0.816
+``s_axis_tdata[55:48]``    in   8      80.988      86.508      0.768, 0.816
+``m_axis_tdata[55:48]``    out  8      87.324      92.844      0.768, 0.816
+``s_axis_tdata[63:56]``    in   8      93.660      99.180      0.768, 0.816
+``m_axis_tdata[63:56]``    out  8      99.996      105.516     0.768, 0.816
+``s_axis_tvalid``          in   1      106.332                 \-
+``s_axis_tready``          out  1      107.100                 \-
+``s_axis_tlast``           in   1      107.916                 \-
+``s_axis_tdest``           in   1      108.684                 \-
+``m_axis_tvalid``          out  1      109.452                 \-
+``m_axis_tready``          in   1      110.268                 \-
+``m_axis_tlast``           out  1      111.036                 \-
+``m_axis_tdest``           out  1      111.852                 \-
+``s_axis_tdata[71:64]``    in   8      112.620     118.188     0.768, 0.816
+``m_axis_tdata[71:64]``    out  8      118.956     124.524     0.768, 0.816
+``s_axis_tdata[79:72]``    in   8      125.292     130.860     0.768, 0.816
+``m_axis_tdata[79:72]``    out  8      131.628     137.196     0.768, 0.816
+``s_axis_tdata[87:80]``    in   8      137.964     143.532     0.768, 0.816
+``m_axis_tdata[87:80]``    out  8      144.300     149.820     0.768, 0.816
+``s_axis_tdata[95:88]``    in   8      150.636     156.156     0.768, 0.816
+``m_axis_tdata[95:88]``    out  8      156.972     162.492     0.768, 0.816
+``s_axis_tdata[103:96]``   in   8      163.308     168.828     0.768, 0.816
+``m_axis_tdata[103:96]``   out  8      169.644     175.164     0.768, 0.816
+``s_axis_tdata[111:104]``  in   8      175.980     181.500     0.768, 0.816
+``m_axis_tdata[111:104]``  out  8      182.316     187.836     0.768, 0.816
+``s_axis_tdata[119:112]``  in   8      188.604     194.172     0.768, 0.816
+``m_axis_tdata[119:112]``  out  8      194.940     200.508     0.768, 0.816
+``s_axis_tdata[127:120]``  in   8      201.276     206.844     0.768, 0.816
+``m_axis_tdata[127:120]``  out  8      207.612     213.180     0.768, 0.816
+=========================  ===  =====  ==========  ==========  ===============
+
+The north edge holds the pins below, in the same form. As in release 1.0,
+``scan_in`` runs from bit 15 at its west end down to bit 0, and
+``scan_out`` from bit 0 up to bit 15.
+
+=========================  ===  =====  ==========  ==========  ===============
+North pins                 Dir  Count  West        East        Pitch
+=========================  ===  =====  ==========  ==========  ===============
+``scan_in[15:0]``          in   16     60.108      103.308     2.880
+``rst_n``                  in   1      106.188                 \-
+``clk``                    in   1      109.068                 \-
+``scan_en``                in   1      111.948                 \-
+``scan_out[0:15]``         out  16     114.828     158.028     2.880
+=========================  ===  =====  ==========  ==========  ===============
+
+12.3 Views
+----------
+
+``make compact-views`` builds the compact tile's views from its final
+database into ``build/compact/views/``, with release 1.0's scripts and
+checks (section 7). The LEF and the Liberty models at SS, TT and FF are
+committed under ``compact/lef/`` and ``compact/lib/`` and named only by the
+compact tile's sign-off configuration, so that each release's ``rebuilt``
+check finds exactly its own. They are the compact tile's own views. The
+abstract has the compact outline, pin positions and straps, and the models
+carry the compact tile's timing, so neither can stand in for the views of
+releases 1.0 to 1.2, nor theirs for the compact tile's.
+
+The hand-off SDCs are made from release 1.0's constraints, unchanged, at
+941 ps in ``func`` and 4.0 ns in ``shift``, with the port budgets of
+section 6. The make variables of section 7 keep their defaults for the
+compact tile. The model check compares the compact tile's models with its
+flat layout in both modes at SS and FF.
+
+12.4 Clock
+----------
+
+The compact tile's tree is the 1.125 GHz grade's design, built by band from
+a buffer under the clock pin (block specification, sections 13.3 and 14.6),
+so its insertion differs from release 1.1's. The top must balance the
+compact tile's ``clk`` to the mean arrival at its port registers given
+below, as sign-off measures it, and not to release 1.1's.
+
+======  ============================  ==========================  ================================
+Corner  Mean arrival, compact (019)   Mean arrival, 1.1 (015)     Port registers from mean (019)
+======  ============================  ==========================  ================================
+SS      pending                       265.2 ps                    pending
+TT      pending                       197.0 ps                    pending
+FF      pending                       158.9 ps                    pending
+======  ============================  ==========================  ================================
+
+The port budgets of section 6 hold unchanged and count from these
+arrivals. The scan chains are stitched again by place in the compact
+layout, so test patterns must be generated from the compact tile's
+netlist.

@@ -17,6 +17,12 @@ Q15 multiply-accumulates, two 64-bit loads and two 64-bit stores.
 Ports, packets, registers, loop execution and ordering are given in the
 Procyon-CGRA interface specification and are not repeated here.
 
+Sections 1 to 11 describe release 1.0. Release 1.1 adds a saturation flag
+as an ECO on its layout (section 12). Release 1.2 is a 1.125 GHz speed
+grade in the same outline (section 13), and release 1.3 is the compact
+tile, release 1.1's function at 941 ps in a smaller outline for the SoC's
+cost-down part (section 14).
+
 
 1 Design
 ========
@@ -924,3 +930,369 @@ grade takes 1,150 hold buffers, 350 more than release 1.0, because its band
 trees clock the flops that write the macros nearer to the macros' own
 clocks: 291 macro inputs missed hold before the tree's repair, against 12
 in release 1.0 (run 016).
+
+
+14 Compact tile
+===============
+
+Release 1.3 is the tile for the SoC's cost-down part, which carries the
+same 16 tiles at 1.0625 GHz in a smaller fabric. The compact tile has
+release 1.1's function, saturation flag included, and is built again from
+the RTL at 941 ps in a fixed core of 216.00 x 108.00 um. Its limits are
+release 1.1's, with the outline goal of section 14.2. Sections 1 to 12 hold
+for the compact tile except as stated here, and its clock tree is the
+grade's design of section 13.3. Releases 1.0, 1.1 and 1.2 are built and
+signed off as before.
+
+14.1 Sources and constraints
+----------------------------
+
+The compact tile's sources are release 1.1's patched RTL, model, testbench
+and vectors, copied into ``build/compact/src/``. Its ``design.json`` is
+made by make with the grade's generator (section 13.1) from the locked
+``design.json`` and release 1.1's design patch. Only the source folder
+changes, because the period stays at 0.941 ns, so the run list is the
+locked one. ``make compact-design-check`` compares the generated file with
+the patched locked one key by key, and ``make compact-design-rejects`` sees
+the grade's damaged generator, which drops the saturation run, fail that
+comparison.
+
+Synthesis uses release 1.0's settings. Both modes use release 1.0's
+constraints unchanged, ``constraints/procyon_tile_func.sdc`` at 941 ps and
+``constraints/procyon_tile_shift.sdc``. The compact tile is release 1.1's
+RTL synthesized at 941 ps, with no change for timing.
+
+Release 1.0's and the grade's stage scripts run unchanged in the work
+folder ``build/compact/run/``, whose ``build/flow`` and ``build/final``
+lead to the compact tile's databases. The compact tile has scripts in
+``compact/scripts/`` only where the smaller outline needs them. The stages
+are listed below.
+
+========================  ===============  ==========================================
+Stage                     Script           Reason for a script of the compact tile
+========================  ===============  ==========================================
+Synthesis                 release 1.0      \-
+Floorplan                 compact tile     fixed outline (section 14.2)
+Macro placement           compact tile     floorplan B (section 14.3)
+Pins, taps, grid, scan    release 1.0      \-
+Global placement          compact tile     density and adjustments (section 14.5)
+Repair, scan stitching    release 1.0      \-
+Clock tree                release 1.2      \-
+Global route              compact tile     adjustments (section 14.5)
+Detailed route            release 1.0      \-
+Routed ECO stages         release 1.2      \-
+Final                     release 1.0      \-
+Trial global route        compact tile     route before the tree (section 14.3)
+========================  ===============  ==========================================
+
+14.2 Outline
+------------
+
+The cost-down fabric fixes the compact tile's outline. The core is a 2:1
+rectangle of 216.00 x 108.00 um (4,000 sites of 0.054 um by 200 row pairs
+of 0.54 um), and the die adds release 1.0's margin of 1.08 um on every
+side. The outline is taken as fixed figures and is not derived from the
+netlist with the rule of section 7.1. With the compact tile's netlist its
+starting utilization is 60.0%. This outline, with a starting utilization of
+60%, is the derivative's requirement in place of the 46% of section 7.1.
+The outline goal of the compact tile's sign-off is a die area of at most
+24,032.6 um² (the die's 24,032.5 um², rounded up).
+
+The compact tile's outline is given below beside release 1.0's. The cell
+area is the floorplan stage's own record of the synthesized netlist, with
+each flop counted at the size of its scan twin.
+
+=====================================  ==================  ==================
+Quantity                               Release 1.0         Compact
+=====================================  ==================  ==================
+Cell area after scan replacement       7,899.0 um²         7,916.0 um²
+Macro area                             6,086.1 um²         6,086.1 um²
+Core                                   247.32 x 123.66 um  216.00 x 108.00 um
+Core area                              30,583.6 um²        23,328.0 um²
+Core area without macros               24,497.5 um²        17,241.9 um²
+Starting utilization                   45.7%               60.0%
+Macro share of the core                19.9%               26.1%
+Die                                    249.48 x 125.82 um  218.16 x 110.16 um
+Die area (``die_area_um2``)            31,389.6 um²        24,032.5 um²
+=====================================  ==================  ==================
+
+The die is 23.4% smaller than release 1.0's, which saves about 117,700 um²
+over the 16 tiles. The same cells have 30% less free core.
+
+``make compact-floorplan-check`` holds the placed database to these
+figures. It requires the die at 218.16 x 110.16 um at the origin, the core
+at 1.08 um inside it on each side and a starting utilization of 60% within
+one point. It keeps release 1.0's tests of macro orientation, channels,
+keep-outs, pin edges and order, layers and scan, with the bank row above an
+I/O band of at least 11.5 um. ``make compact-floorplan-check-rejects`` sees
+it fail on three damaged copies of the placed database: a die one row (0.27
+um) taller, two south pins swapped, and a recorded cell area raised to a
+starting utilization of 62%. Both targets run in CI.
+
+14.3 Bands and macros
+---------------------
+
+The centre band carries the compact tile's main risk. In release 1.0 as
+built, the I/O band runs from the core edge to the bank bottoms at 17.33
+um, the bank band to 59.33 um, and the centre band above it to the core
+top, 65.4 by 247.3 um. Kept at those heights in the compact core, the
+centre band would be 49.75 by 216 um, so the whole cut would fall on the
+centre. Its logic density would rise by a factor of about 1.5, from about
+35% to about 53% before the tree and hold buffers, under a placement
+density of 0.60. The centre band holds the operand network with its
+one-cycle selects at its middle, the slot pipelines, and the bank returns
+that leave the channels northward, so it can least afford the density.
+Release 1.0 left its room idle in the I/O band and in the bank band, whose
+outer channels were about 3% full.
+
+The compact floorplan therefore trims the I/O band and keeps the bank band
+at 42 um, so the height that the I/O band gives up goes to the centre. The
+bank band's channels and gaps take the logic that the data flow puts at the
+banks (request and return crossbars, AGU output stages, fill and drain). No
+placement region is set for it, since the timing-driven placer pulls these
+cells to the macro pins. The bands are given below. Free area is the band's
+area less its macros.
+
+=======  ================================  ===========  ================================  ===========
+Band     Release 1.0, y (height)           Free (um²)   Compact, y (height)               Free (um²)
+=======  ================================  ===========  ================================  ===========
+I/O      1.08 to 17.33 um (16.25 um)       4,018.5      1.08 to 13.01 um (11.93 um)       2,576.4
+Banks    17.33 to 59.33 um (42.00 um)      4,769.5      13.01 to 55.01 um (42.00 um)      3,454.1
+Centre   59.33 to 124.74 um (65.41 um)     15,709.5     55.01 to 109.08 um (54.07 um)     11,211.4
+=======  ================================  ===========  ================================  ===========
+
+The I/O band is asked for at 11.5 um, and the row grid raises it to 11.93
+um: the bank row stands one M4 track above a multiple of 2.16 um, as in
+release 1.0, at y = 13.008 um.
+
+The first floorplan (A) kept release 1.0's arrangement within the compact
+core. The four bank pairs were spaced evenly with five gaps of 6.85 um, and
+the reorder macros stood either side of a 36 um network channel at the
+centre of the core. Its trial through global route (run 018) met placed
+timing at SS, but the global route overflowed. All 124 overflow markers lay
+at x = 125 to 135 um and y = 44 to 108 um, in the column where the east
+reorder macro (x = 127.116 to 135.476 um) stood above bank 4 (x = 112.536
+to 129.256 um). Horizontal wires on M2 and M4 could cross that column on
+only 38 um of the 108 um core height. The two outer gaps held no cells, and
+the placement put four of the six slots east of the network and two west of
+it.
+
+The compact tile uses floorplan B, which changes two things. The outer
+pairs stand flush with the west and east core edges, so the three inner
+gaps widen to 11.41 um. Each reorder macro is centred over the channel of
+an inner pair (channel 1 for the west macro, channel 2 for the east), so no
+column of the core is blocked by both a bank and a reorder macro, and the
+network channel between their pin edges widens to 48.5 um. In its trial the
+slots fell three on each side of the network, and the overflow dropped from
+221 to 156. The remaining 67 markers lay, all but two, at x = 128 to 136
+um, at the top of channel 2 and along the foot of the east reorder macro's
+pin edge. The nets named most often there are the reorder buffers'
+``written_data`` and ``read_data``, the request crossbar, bank fill data
+and the operand network's ``operands_next``. Placed timing fell by 22 ps,
+and on the global route, before any repair and with an ideal clock, the
+worst path ran from AGU 3 to the request row of bank 7, which now stands at
+the east edge. The settings of section 14.5 were chosen against the
+remaining overflow. The trials are compared below.
+
+==============================================  ===============  ===============
+Figure (run 018)                                Trial A          Trial B
+==============================================  ===============  ===============
+Setup WNS at SS, placed and repaired            +80.2 ps         +62.6 ps
+Setup WNS at SS, scan stitched, port buffers    +73.9 ps         +51.8 ps
+Setup TNS at SS, placed                         0                0
+Setup WNS at SS on the global route             not reported     -176.5 ps
+Cells                                           62,747           62,764
+Global route overflow                           221              156
+Overflow markers                                124              67
+Wirelength                                      596,394 um       600,293 um
+==============================================  ===============  ===============
+
+Placed timing is taken with scan flops, clock gates, 5% OCV, 28 ps of
+uncertainty and an ideal clock. Trial A's router stopped on its congestion,
+so no timing was reported on its global route. The cell density of each
+part of the floorplan after scan stitching is given below. Cells are
+counted by their centres, and the columns above and below the reorder
+macros (436 um²) are left out of the centre band's parts.
+
+=============================  ===========  =========  ===========  =========
+Part                           Free A       Trial A    Free B       Trial B
+                               (um²)                   (um²)
+=============================  ===========  =========  ===========  =========
+I/O band                       2,576.4      48.8%      2,576.4      48.5%
+Gap at the west end            288.0        0.0%       \-           \-
+Channel 0                      504.3        42.3%      504.3        18.1%
+Gap 1                          288.9        45.8%      479.4        50.6%
+Channel 1                      504.3        46.3%      504.3        46.1%
+Gap 2                          286.6        39.6%      479.4        46.3%
+Channel 2                      504.3        47.3%      504.3        44.5%
+Gap 3                          286.6        45.5%      477.1        50.7%
+Channel 3                      504.3        28.1%      504.3        10.8%
+Gap at the east end            286.6        0.0%       \-           \-
+Bank band                      3,454.1      34.8%      3,454.1      37.9%
+Centre, west of the network    4,414.9      50.1%      4,079.1      49.9%
+Network channel                1,948.1      56.2%      2,622.6      55.2%
+Centre, east of the network    4,412.5      52.3%      4,073.8      49.7%
+Centre band                    10,775.5     52.1%      10,775.5     51.1%
+=============================  ===========  =========  ===========  =========
+
+The centre band came to 51% to 52%, little below the 53% foreseen for
+release 1.0's band heights, and the bank band to 35% to 38%. The macros of
+floorplan B are placed as below, with x and y as the lower-left and
+upper-right corners in um. Each keeps the orientation rule of section 7.4.
+
+=======================================  ====  ===================  ===================  ================
+Macro                                    Or.   x (um)               y (um)               Pins face
+=======================================  ====  ===================  ===================  ================
+``g_bank[0].bank/sram/macro``            MY    1.080 to 17.800      13.008 to 55.008     channel 0
+``g_bank[1].bank/sram/macro``            R0    29.808 to 46.528     13.008 to 55.008     channel 0
+``g_bank[2].bank/sram/macro``            MY    57.942 to 74.662     13.008 to 55.008     channel 1
+``g_bank[3].bank/sram/macro``            R0    86.670 to 103.390    13.008 to 55.008     channel 1
+``g_bank[4].bank/sram/macro``            MY    114.804 to 131.524   13.008 to 55.008     channel 2
+``g_bank[5].bank/sram/macro``            R0    143.532 to 160.252   13.008 to 55.008     channel 2
+``g_bank[6].bank/sram/macro``            MY    171.612 to 188.332   13.008 to 55.008     channel 3
+``g_bank[7].bank/sram/macro``            R0    200.340 to 217.060   13.008 to 55.008     channel 3
+``g_reorder[0].reorder/buffer/macro``    MY    76.518 to 84.878     69.168 to 97.168     east, network
+``g_reorder[1].reorder/buffer/macro``    R0    133.380 to 141.740   69.168 to 97.168     west, network
+=======================================  ====  ===================  ===================  ================
+
+The reorder macros stand at the middle of the centre band, 14.16 um above
+the bank row and 11.91 um below the core top. The network channel between
+their pin edges holds the network and leaves room beside each pin edge for
+the reorder macro's hold buffers.
+
+14.4 Pins
+---------
+
+Release 1.0's pin script places the pins unchanged, in the order of section
+7.5. It spreads the 264 south pins from 5 um to the die width less 5 um and
+snaps each to the M5 grid (offset 0.012 um, pitch 0.048 um). On the 218.16
+um edge the nominal pitch is (218.16 - 10) / 263 = 0.791 um, so adjacent
+pins land 0.768 um apart at 134 places and 0.816 um at 129, where release
+1.0's stand 0.912 um apart (0.864 um at eight places). The north pins keep
+their pitch of 2.88 um, with ``clk`` at the centre of the edge,
+``scan_in[15:0]`` and ``rst_n`` to its west, and ``scan_en`` and
+``scan_out[0:15]`` to its east. Every pin is 0.024 x 0.432 um on M5. The
+pin spans are given below as pin centres in um from the west edge, and the
+integration notes give the place of every group.
+
+===========  =====  ==================  ==================  ==============  ==============
+Pins         Count  Release 1.0         Compact             Pitch, 1.0      Pitch, compact
+===========  =====  ==================  ==================  ==============  ==============
+South edge   264    5.004 to 244.476    5.004 to 213.180    0.864, 0.912    0.768, 0.816
+North edge   35     75.804 to 173.676   60.108 to 158.028   2.832 to 2.928  2.880
+``clk``      1      124.764             109.068             \-              \-
+===========  =====  ==================  ==================  ==============  ==============
+
+Sign-off's frozen check starts from release 1.0's pin stage and keeps the
+ports and the pin order on each edge, so the router's lane order and the
+north-edge pins are held while their positions scale with the edge.
+
+14.5 Placement and routing settings
+-----------------------------------
+
+The placement and global route settings that differ from release 1.0's are
+given below. Signals route on M2 to M7 and the clock on M4 to M7, as in
+release 1.0.
+
+==========================================  ============  ============
+Setting                                     Release 1.0   Compact
+==========================================  ============  ============
+Global placement density target             0.60          0.55
+Global route adjustment, M2 and M3          0.25          0.25
+Global route adjustment, M4 to M7           0.25          0.15
+==========================================  ============  ============
+
+The placed cells (8,313 um²) fill 48% of the core area without macros. At a
+target of 0.60 both trials packed the network channel between the reorder
+macros' pin edges to 55% to 56%, the densest part of the core, and in both
+the overflow lay beside the east reorder macro. A target of 0.55 spreads
+those cells over more of the free core, which has room for them.
+
+Both trials overflowed mainly on M4 and M6, while M5 and M7 stayed under
+20% used. M4 to M7 carry no cell pins, so the router keeps less of their
+capacity in reserve (0.15), while M2 and M3, which take the pin access of
+every cell, keep release 1.0's 0.25. Global placement reads the same
+adjustments for its routability estimate, and the compact tile's global
+route stage is release 1.0's with these adjustments. The trials' figures by
+layer are given below.
+
+=====  ==========  ========  ==========  ========
+Layer  Overflow A  Usage A   Overflow B  Usage B
+=====  ==========  ========  ==========  ========
+M2     38          46.3%     17          47.3%
+M3     3           40.9%     8           40.5%
+M4     55          32.3%     54          32.5%
+M5     11          18.1%     17          18.4%
+M6     110         24.8%     56          25.5%
+M7     4           4.2%      4           3.5%
+Total  221                   156
+=====  ==========  ========  ==========  ========
+
+The trial's global route leaves out nets of more than 1,000 pins, which is
+the clock net alone. With the clock net's 6,305 pins before any tree, the
+first try ran for over ten minutes in overflow iterations and was stopped.
+The tree replaces that net with short leaf nets on M4 to M7. The trial also
+allows congestion, so that it ends with a congestion map instead of an
+error. The effect of the settings is recorded with the trials (run 018).
+
+14.6 Clock tree
+---------------
+
+The tree is the grade's design of section 13.3, built by the grade's tree
+script unchanged. The script finds the bands from the macros, so in the
+compact floorplan the bank band runs from the south edge to the bank tops
+at 55.01 um and is split at the middle of the die (x = 109.08 um), the
+centre band runs to the tops of the reorder macros at 97.17 um, and the
+north band lies above them. The pin buffer stands under ``clk`` at x =
+109.07 um.
+
+The compact tile runs at release 1.0's 941 ps, where release 1.0's tree,
+with 354.7 ps of latest insertion and 123.1 ps of spread at SS, closed
+setup with +47.5 ps. Its targets therefore need not be the grade's, which
+were tightened to find time at 888 ps. They are set from what the grade's
+design is expected to give in the smaller outline, with a margin. The die
+is 87% as wide and 88% as tall as release 1.0's, so the trunk from the pin
+buffer to the centre of the register area is about 50 um long against about
+60 um in release 1.2, and each band tree spans less. The 8,219 registers
+and the leaf clusters of at most 16 registers within 40 um are unchanged,
+so the trees keep their depth, and the shorter wires take about 15 ps off
+the grade's latest insertion and about 5 ps off its spread. The figures at
+SS are given below. Insertion runs from the earliest register's early
+(0.95) arrival to the latest register's late (1.05) arrival, as in section
+13.3.
+
+==============================  =============  =============  ==========  ========  ========
+Figure at SS                    Release 1.0    Release 1.2    Expected    Target    Margin
+                                (941 ps)       (888 ps)
+==============================  =============  =============  ==========  ========  ========
+Latest register insertion       354.7 ps       304.5 ps       290 ps      330 ps    40 ps
+Register spread                 123.1 ps       99.7 ps        95 ps       110 ps    15 ps
+==============================  =============  =============  ==========  ========  ========
+
+Both targets lie below release 1.0's figures, which signed off at this
+period, so a tree that meets them is no worse for setup than release 1.0's.
+The margins of about 40 and 15 ps allow for the denser compact placement,
+so that a tree built as designed need not meet its targets to a fraction of
+a picosecond, as the grade's spread did (by 0.3 ps). ``make
+compact-final-checks`` measures both on the final layout with its extracted
+parasitics, and reports TT and FF beside them. Hold buffers are counted by
+cause as in section 13.3, because the bank band now holds more logic beside
+the macro pins.
+
+14.7 Results
+------------
+
+The compact tile's clock tree on its final layout, as the project's clock
+script measures it (``make compact-final-checks``, run 019), is given below
+beside release 1.0's (run 014) and release 1.2's (run 017).
+
+=======================================  =============  =============  =============  =========
+Figure at SS                             Release 1.0    Release 1.2    Compact        Target
+=======================================  =============  =============  =============  =========
+Earliest register insertion              231.6 ps       204.8 ps       pending        \-
+Latest register insertion                354.7 ps       304.5 ps       pending        330 ps
+Register spread                          123.1 ps       99.7 ps        pending        110 ps
+Macro clock pins                         199.2 to       196.9 to       pending        \-
+                                         267.4 ps       262.1 ps
+Hold buffers                             800            1,150          pending        \-
+=======================================  =============  =============  =============  =========

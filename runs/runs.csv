@@ -28,3 +28,6 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017_release_1_2,clean clone moved to c365951 (second tree),5_3_eco failed (DRT-1231 pin access),+6.3,0,-9.3,,,8625.4,64867
 017_release_1_2,clean clone moved to 9368a08 (third try of 5_3_eco),6_final signoff PASS,+7.0,0,+5.2,0,0,8631.1,64918
 017_release_1_2,second clone of 1787b86 with run 015's build (make signoff; make eco1-signoff),6_final signoff PASS (releases 1.0 and 1.1),+47.5,0,+5.0,0,0,8567.5,64490
+018_compact_trial,trial A of 491c24d (checkout build folder),trial_groute failed (GRT-0116 congestion; WNS and hold as placed),+73.9,0,+6.6,221,,8313.0,62747
+018_compact_trial,trial B of 71ecf92 (checkout build folder),trial_groute with congestion (ideal clock; no repair),-176.5,-23638.2,+6.7,156,,8313.3,62764
+018_compact_trial,trial C of 205d597 (checkout build folder),trial_groute (ideal clock; no repair),+7.1,0,+6.8,0,,8324.1,62844
