@@ -23,11 +23,13 @@ FORCE:
 # ---------------------------------------------------------------- input hashes
 
 # A stage reruns when the hash of its inputs changes, not their dates. The
-# .inputs file is rewritten only when its content differs.
+# .inputs file is rewritten only when its content differs. The scratch
+# file carries the shell's process number, because the flows that CI runs
+# side by side hash the shared patched sources at the same time.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Gate checks: MODE, then CHECKS on STAGE.

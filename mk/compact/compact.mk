@@ -120,6 +120,9 @@ $(eval $(call compact_stage,5_2_droute,5_1_groute,flow/scripts/5_2_droute.tcl))
 # The trial: global route of the scan-stitched placement, before any tree.
 $(eval $(call compact_stage,trial_groute,3_3_scan,compact/scripts/trial_groute.tcl))
 
+# The band report is part of both stages' scripts.
+$(COMPACT_FLOW)/3_1_place.inputs $(COMPACT_FLOW)/trial_groute.inputs: compact/scripts/bands.tcl
+
 # The grade's ECO stages, with their pin access retries.
 $(COMPACT_FLOW)/5_3_eco.inputs: $(COMPACT_FLOW)/5_2_droute.odb g1125/scripts/5_3_eco.tcl g1125/scripts/eco.tcl \
                                 $(COMPACT_COMMON) FORCE
