@@ -28,8 +28,8 @@ FORCE:
 # side by side hash the shared patched sources at the same time.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Gate checks: MODE, then CHECKS on STAGE.
