@@ -123,23 +123,24 @@ $(eval $(call compact_stage,trial_groute,3_3_scan,compact/scripts/trial_groute.t
 # The band report is part of both stages' scripts.
 $(COMPACT_FLOW)/3_1_place.inputs $(COMPACT_FLOW)/trial_groute.inputs: compact/scripts/bands.tcl
 
-# The grade's ECO stages, with their pin access retries.
-$(COMPACT_FLOW)/5_3_eco.inputs: $(COMPACT_FLOW)/5_2_droute.odb g1125/scripts/5_3_eco.tcl g1125/scripts/eco.tcl \
+# The grade's ECO stages, with their pin access retries, and the nets of
+# the repaired cells' neighbours rerouted as well.
+$(COMPACT_FLOW)/5_3_eco.inputs: $(COMPACT_FLOW)/5_2_droute.odb compact/scripts/5_3_eco.tcl compact/scripts/eco.tcl \
                                 $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
 
-$(COMPACT_FLOW)/5_4_eco.inputs: $(COMPACT_FLOW)/5_3_eco.odb g1125/scripts/5_4_eco.tcl g1125/scripts/eco.tcl \
+$(COMPACT_FLOW)/5_4_eco.inputs: $(COMPACT_FLOW)/5_3_eco.odb compact/scripts/5_4_eco.tcl compact/scripts/eco.tcl \
                                 $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
 
 $(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_4_eco.odb: $(COMPACT_FLOW)/%.odb: $(COMPACT_FLOW)/%.inputs \
         | $(COMPACT_RUN)/build/flow
 	rm -f $@
-	from=$$(sed -n 's/^set eco_from *//p' g1125/scripts/$*.tcl); \
+	from=$$(sed -n 's/^set eco_from *//p' compact/scripts/$*.tcl); \
 	cd $(COMPACT_RUN) && DATABASE=build/flow/$$from.odb SPEF=build/flow/$$from.spef \
 	    $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(CURDIR)/$(COMPACT_FLOW)/logs/$*_extract.log
 	for try in 1 2 3 4; do \
-	    if ( $(COMPACT_OPENROAD) g1125/scripts/$*.tcl ) 2>&1 | tee $(COMPACT_FLOW)/logs/$*.log; then exit 0; fi; \
+	    if ( $(COMPACT_OPENROAD) compact/scripts/$*.tcl ) 2>&1 | tee $(COMPACT_FLOW)/logs/$*.log; then exit 0; fi; \
 	    grep -q "^ACCESS RETRY" $(COMPACT_FLOW)/logs/$*.log || exit 1; \
 	    cp $(COMPACT_FLOW)/logs/$*.log $(COMPACT_FLOW)/logs/$*_try$$try.log; \
 	done; exit 1
