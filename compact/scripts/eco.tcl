@@ -1,15 +1,16 @@
 # ==========================================================================
 # eco.tcl
-# Timing ECO of the compact tile, neighbours rerouted
+# Timing ECO of the compact tile, access points renewed
 # ==========================================================================
 
 # The grade's ECO stage, sourced by the compact tile's 5_3_eco.tcl and
 # 5_4_eco.tcl with eco_from, eco_stage and eco_clock set. In the compact
-# tile's first ECO the router stopped twice in a row on a pin without an
-# access point (DRT-1231), each time on the SE pin of a flop beside a cell
-# that the repair had added or resized, whose net was not rerouted. Every
-# net of a cell that abuts an added or resized cell is therefore rerouted
-# too. The access file and make's retry stay for any pin that still fails.
+# tile's first ECO the router stopped three times in its second iteration
+# on a pin without an access point (DRT-1231), each time on another flop,
+# and rerouting the nets of the cells beside the repaired ones did not
+# prevent it. The access points are therefore computed again for the whole
+# block before the detailed route. The access file and make's retry stay
+# for any pin that still fails.
 
 source flow/scripts/4_0_corners.tcl
 open_stage $eco_from
@@ -92,48 +93,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ---------------------------------------------------------------- neighbours
-
-# Cells by row, then every cell within a site pitch of an added or resized
-# one in the same row.
-set is_locked [dict create]
-foreach inst $locked {
-    dict set is_locked [$inst getName] 1
-}
-set rows [dict create]
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    if {![dict exists $is_locked [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        lappend new_cells $inst
-    }
-}
-set reach [[[lindex [$block getRows] 0] getSite] getWidth]
-set neighbour_nets [dict create]
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 other
-        if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set neighbour_nets [$net getName] 1
-            }
-        }
-    }
-}
-puts "added or resized cells: [llength $new_cells], nets of their neighbours: [dict size $neighbour_nets]"
-
 # ---------------------------------------------------------------- reroute
 
 set after [signatures]
 set changed 0
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $access_nets
-        && ![dict exists $neighbour_nets $name]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $access_nets} continue
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -146,9 +111,12 @@ puts "nets to reroute: $changed"
 global_route -end_incremental \
     -congestion_report_file $build/reports/$eco_stage.congestion
 
-# With nothing changed the routed wires stand as they are.
+# With nothing changed the routed wires stand as they are. Otherwise the
+# access points of every pin are computed again around the new and resized
+# cells before the router starts.
 if {$changed} {
     set_routing_layers -signal M2-M7 -clock M4-M7
+    pin_access
     utl::teeStringBegin
     set failed [catch {
         detailed_route \

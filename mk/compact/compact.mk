@@ -123,8 +123,8 @@ $(eval $(call compact_stage,trial_groute,3_3_scan,compact/scripts/trial_groute.t
 # The band report is part of both stages' scripts.
 $(COMPACT_FLOW)/3_1_place.inputs $(COMPACT_FLOW)/trial_groute.inputs: compact/scripts/bands.tcl
 
-# The grade's ECO stages, with their pin access retries, and the nets of
-# the repaired cells' neighbours rerouted as well.
+# The grade's ECO stages, with their pin access retries, and the access
+# points of every pin renewed before the detailed route.
 $(COMPACT_FLOW)/5_3_eco.inputs: $(COMPACT_FLOW)/5_2_droute.odb compact/scripts/5_3_eco.tcl compact/scripts/eco.tcl \
                                 $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
