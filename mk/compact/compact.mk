@@ -145,12 +145,17 @@ $(COMPACT_FLOW)/5_3_eco.odb $(COMPACT_FLOW)/5_4_eco.odb: $(COMPACT_FLOW)/%.odb: 
 	    cp $(COMPACT_FLOW)/logs/$*.log $(COMPACT_FLOW)/logs/$*_try$$try.log; \
 	done; exit 1
 
-$(COMPACT_FLOW)/6_1_final.inputs: $(COMPACT_FLOW)/5_4_eco.odb flow/scripts/6_1_final.tcl $(COMPACT_COMMON) FORCE
+# The last markers of the ECO stages' router are routed again, and the
+# final stage starts from there.
+$(eval $(call compact_stage,5_5_clean,5_4_eco,compact/scripts/5_5_clean.tcl))
+$(COMPACT_FLOW)/5_5_clean.inputs: $(COMPACT_FLOW)/reports/5_4_eco.drc
+
+$(COMPACT_FLOW)/6_1_final.inputs: $(COMPACT_FLOW)/5_5_clean.odb compact/scripts/6_1_final.tcl $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
 
 $(COMPACT_FINAL)/6_final.odb: $(COMPACT_FLOW)/6_1_final.inputs | $(COMPACT_RUN)/build/flow
 	rm -f $@
-	$(COMPACT_OPENROAD) flow/scripts/6_1_final.tcl 2>&1 | tee $(CURDIR)/$(COMPACT_FLOW)/logs/6_1_final.log
+	$(COMPACT_OPENROAD) compact/scripts/6_1_final.tcl 2>&1 | tee $(CURDIR)/$(COMPACT_FLOW)/logs/6_1_final.log
 
 $(COMPACT_FINAL)/6_final.def $(COMPACT_FINAL)/6_final.v $(COMPACT_FINAL)/6_final.spef: $(COMPACT_FINAL)/6_final.odb
 
