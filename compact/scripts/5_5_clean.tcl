@@ -7,7 +7,9 @@
 # not clear: an M3 line end 13 nm from the top edge of bank 4, beside a
 # cell in the row above the macro. The nets named by each marker, and the
 # nets of every cell within 1 um of it, lose their wires and are routed
-# again from their guides in a session of their own.
+# again from their guides in a session of their own. Sixteen iterations
+# are enough here: the ECO stages' router spent its last fifty on the one
+# marker without moving it.
 
 source flow/scripts/4_0_corners.tcl
 open_stage 5_4_eco
@@ -65,7 +67,7 @@ if {$rerouted} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route \
         -output_drc $build/reports/5_5_clean.drc \
-        -droute_end_iter 64 \
+        -droute_end_iter 16 \
         -verbose 1
 }
 

@@ -3,7 +3,8 @@
 Procyon-CGRA is the loop-accelerator tile of a 5G baseband DSP fabric: one
 flat ASAP7 macro on one clock (`clk`, 941 ps, 1.0625 GHz) that runs
 modulo-scheduled loops, with a 1.125 GHz speed grade (888 ps) built from
-the same RTL in the same outline. Configuration, fill and drain packets arrive on a
+the same RTL in the same outline, and a compact tile at 941 ps in an
+outline 23.4% smaller. Configuration, fill and drain packets arrive on a
 128-bit AXI4-Stream input, and drained words and a completion packet leave on
 a 128-bit output. Inside, four address generators feed eight 256x64
 scratchpad banks through a request crossbar, two reorder buffers release
@@ -33,14 +34,15 @@ lanes). Placement has not changed since.
 
 ## Releases
 
-Three releases stand in this repository. The repository carries no tags,
+Four releases stand in this repository. The repository carries no tags,
 so each is named by its commit.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017 |
-| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in run 017 |
-| 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017) |
+| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in run 019 |
+| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017 and 019 |
+| 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in run 019 |
+| 1.3 | @@R13@@ | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 and 019) | @@R13STATUS@@ |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
 constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
@@ -54,7 +56,17 @@ g1125-signoff`: release 1.1's patched sources copied to `build/g1125/src/`,
 synthesis at 888 ps, release 1.0's outline and floorplan stages, its own
 clock tree, release 1.0's routing and ECO stages, the grade's views, the
 sign-off command with `signoff/procyon_tile_1125.toml`, and the grade's own
-final checks (`doc/specification.rst` section 13).
+final checks (`doc/specification.rst` section 13). Release 1.3 is built by
+`make compact-signoff`: release 1.1's patched sources copied to
+`build/compact/src/`, synthesis at 941 ps with release 1.0's constraints,
+the compact outline and floorplan, the grade's clock tree script, the
+compact tile's global route and ECO stages, its views, the sign-off command
+with `signoff/procyon_tile_compact.toml`, and its own final checks
+(`doc/specification.rst` section 14).
+
+### Release 1.3
+
+@@R13TEXT@@
 
 ### Release 1.2
 
@@ -238,6 +250,24 @@ pins, pin order and outline (G5); the integration notes for the grade with
 its mean clock arrival (G2, `doc/integration.rst` section 11); the review
 rows G1 to G5; CI with the grade's bench and flow through placement.
 
+Closed in release 1.3: the compact tile's sources and generated
+`design.json` with its check and reject; its fixed outline (216.00 x
+108.00 um core, 60.0% starting utilization) with a floorplan check that
+holds the die, the core and the utilization and rejects three damaged
+copies (C2); the trial before any tree with three recorded floorplans and
+settings, the last with no global-route overflow (run 018, C1); floorplan
+B with the outer bank pairs at the core edges and the reorder macros over
+the inner channels, and the placement and global-route settings that
+cleared the overflow (`doc/specification.rst` section 14); the grade's
+tree script on the new outline with targets derived before the run; the
+compact tile's own global route and ECO stages; its sign-off
+configuration with `[frozen]` on ports and pin order; the integration
+notes with its outline and pin table (C3, `doc/integration.rst` section
+12); the review rows C1 to C3; CI with the compact tile's flow through
+placement, its early sign-off and floorplan checks.
+
+@@R13OPEN@@
+
 Open, and weaknesses found along the way:
 
 - The grade's worst setup path at SS keeps 7.0 ps, from address generator
@@ -310,11 +340,18 @@ the bench vectors and compares them with the committed ones, runs `signoff`
 on the lock, the design, the testbench, the coverage and the mutants, does
 the same for release 1.1's patched model, vectors and bench, checks the
 1.125 GHz grade's generated `design.json` (and that a damaged generator is
-caught) and runs its bench at 888 ps, runs the four-state check and its
-planted fault, and then takes release 1.0's flow and the grade's side by
-side through synthesis, floorplan and placement with their gate checks,
-early sign-off on each placed database, and the floorplan checks (the
-grade's with the fixed outline, each with its rejected copies). Other
+caught) and runs its bench at 888 ps, checks the compact tile's generated
+`design.json` and its reject, runs the four-state check and its planted
+fault, and then takes release 1.0's flow, the grade's and the compact
+tile's side by side through synthesis, floorplan and placement with their
+gate checks, early sign-off on each placed database, and the floorplan
+checks (the grade's and the compact tile's with their fixed outlines, each
+with its rejected copies). The compact tile's bench is left out of CI: its
+run list is the locked one of release 1.1, on a copy of release 1.1's
+patched sources at release 1.1's period, which `make eco1-lock-bench`
+already runs in CI. On this machine `.ci/run` took 29 min 47 s from a clean
+clone with an empty HOME at 4555bab, at low priority beside the release
+runs of run 019 (two flows took 14 min 46 s unloaded in run 017). Other
 targets:
 
 | Target | What it does |
@@ -339,6 +376,13 @@ targets:
 | `make g1125-views`, `make g1125-views-update` | the grade's views in `build/g1125/views/` at 888 ps, and their LEF and Liberty copied to `g1125/lef/` and `g1125/lib/` |
 | `make g1125-signoff` | the grade's stages, views, `signoff` with `signoff/procyon_tile_1125.toml` and the grade's own final checks (`make g1125-final-checks`); outside CI |
 | `make g1125-image` | the grade's layout picture |
+| `make compact-src`, `make compact-design-check`, `make compact-design-rejects` | the compact tile's sources in `build/compact/src/` and its generated `design.json` against the locked one, with the damaged generator that must fail (in CI) |
+| `make compact-place`, `make compact-early`, `make compact-floorplan-check` | the compact tile through placement in `build/compact/flow/`, early sign-off and the fixed-outline floorplan check with its three rejects (in CI) |
+| `make compact-trial`, `make compact-trial-maps` | the trial global route before the tree, and the density and congestion pictures of run 018 |
+| `make compact` | the compact tile's stages to `build/compact/final/6_final.gds`; `compact-cts`, `compact-groute`, `compact-route`, `compact-eco` stop earlier |
+| `make compact-views`, `make compact-views-update` | the compact tile's views in `build/compact/views/` at 941 ps, and their LEF and Liberty copied to `compact/lef/` and `compact/lib/` |
+| `make compact-signoff` | the compact tile's stages, views, `signoff` with `signoff/procyon_tile_compact.toml` and its own final checks (`make compact-final-checks`); outside CI |
+| `make compact-image`, `make compact-layout-image` | the compact tile's layout picture, and its placement by unit |
 | `make overview-image`, `make routed-image`, `make layout-image` | the layout picture above, the routed picture with the supply mesh, and a placement picture by unit |
 
 Required tools: the machine's `signoff` command (the project's sign-off;
