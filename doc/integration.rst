@@ -774,10 +774,11 @@ North pins                 Dir  Count  West        East        Pitch
 
 ``make compact-views`` builds the compact tile's views from its final
 database into ``build/compact/views/``, with release 1.0's scripts and
-checks (section 7). The LEF and the Liberty models at SS, TT and FF are
-committed under ``compact/lef/`` and ``compact/lib/`` and named only by the
-compact tile's sign-off configuration, so that each release's ``rebuilt``
-check finds exactly its own. They are the compact tile's own views. The
+checks (section 7). The LEF and the Liberty models at SS, TT and FF are to
+be committed under ``compact/lef/`` and ``compact/lib/`` once a compact
+layout is signed off, named only by the compact tile's sign-off
+configuration, so that each release's ``rebuilt`` check finds exactly its
+own. None is committed yet (run 019). They are the compact tile's own views. The
 abstract has the compact outline, pin positions and straps, and the models
 carry the compact tile's timing, so neither can stand in for the views of
 releases 1.0 to 1.2, nor theirs for the compact tile's.
@@ -795,14 +796,16 @@ The compact tile's tree is the 1.125 GHz grade's design, built by band from
 a buffer under the clock pin (block specification, sections 13.3 and 14.6),
 so its insertion differs from release 1.1's. The top must balance the
 compact tile's ``clk`` to the mean arrival at its port registers given
-below, as sign-off measures it, and not to release 1.1's.
+below, as sign-off measures it, and not to release 1.1's. No compact
+layout is signed off yet (run 019), so its column is left open until the
+release run gives it.
 
 ======  ============================  ==========================  ================================
 Corner  Mean arrival, compact (019)   Mean arrival, 1.1 (015)     Port registers from mean (019)
 ======  ============================  ==========================  ================================
-SS      pending                       265.2 ps                    pending
-TT      pending                       197.0 ps                    pending
-FF      pending                       158.9 ps                    pending
+SS      not released                  265.2 ps                    not released
+TT      not released                  197.0 ps                    not released
+FF      not released                  158.9 ps                    not released
 ======  ============================  ==========================  ================================
 
 The port budgets of section 6 hold unchanged and count from these

@@ -1282,17 +1282,26 @@ the macro pins.
 14.7 Results
 ------------
 
-The compact tile's clock tree on its final layout, as the project's clock
-script measures it (``make compact-final-checks``, run 019), is given below
-beside release 1.0's (run 014) and release 1.2's (run 017).
+The compact tile's clock tree on its first final layout, as the project's
+clock script measures it (``make compact-final-checks``, run 019), is given
+below beside release 1.0's (run 014) and release 1.2's (run 017). That
+layout is not signed off (run 019).
 
 =======================================  =============  =============  =============  =========
 Figure at SS                             Release 1.0    Release 1.2    Compact        Target
 =======================================  =============  =============  =============  =========
-Earliest register insertion              231.6 ps       204.8 ps       pending        \-
-Latest register insertion                354.7 ps       304.5 ps       pending        330 ps
-Register spread                          123.1 ps       99.7 ps        pending        110 ps
-Macro clock pins                         199.2 to       196.9 to       pending        \-
-                                         267.4 ps       262.1 ps
-Hold buffers                             800            1,150          pending        \-
+Earliest register insertion              231.6 ps       204.8 ps       210.6 ps       \-
+Latest register insertion                354.7 ps       304.5 ps       353.2 ps       330 ps
+Register spread                          123.1 ps       99.7 ps        142.6 ps       110 ps
+Macro clock pins                         199.2 to       196.9 to       197.0 to       \-
+                                         267.4 ps       262.1 ps       250.0 ps
+Hold buffers                             800            1,150          1,212          \-
 =======================================  =============  =============  =============  =========
+
+Both targets are missed. The latest register (``g_slot[4].slot``'s
+``multiply_restart``) hangs on a leaf of slot 4's gated tree whose slew
+was 102.6 ps at SS before the first ECO stage split it, and the operand
+network's gated branch came about 28 ps after the free-running registers
+already in the tree stage. The grade's script delays early gates but
+cannot bring a late one forward, and it leaves the slew of a gated leaf
+to the ECO stage. Both belong in the tree stage of the next run.

@@ -31,3 +31,10 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018_compact_trial,trial A of 491c24d (checkout build folder),trial_groute failed (GRT-0116 congestion; WNS and hold as placed),+73.9,0,+6.6,221,,8313.0,62747
 018_compact_trial,trial B of 71ecf92 (checkout build folder),trial_groute with congestion (ideal clock; no repair),-176.5,-23638.2,+6.7,156,,8313.3,62764
 018_compact_trial,trial C of 205d597 (checkout build folder),trial_groute (ideal clock; no repair),+7.1,0,+6.8,0,,8324.1,62844
+019_release_1_3,clean clone of 71ecf92 (floorplan B; stopped in global route overflow),4_1_cts,+34.3,0,+1.3,,,,
+019_release_1_3,clean clone moved to 205d597 (trial C settings),5_1_groute,+21.8,0,-21.7,0,,8622.0,64794
+019_release_1_3,clean clone at 205d597,5_2_droute (1 router marker),-0.8,-0.8,-29.2,0,1,8622.0,64794
+019_release_1_3,clean clone at 205d597 to 41d7259 (three tries),5_3_eco failed (DRT-1231 pin access),-0.8,-0.8,-29.2,,,8622.0,64794
+019_release_1_3,clean clone moved to 83c2d8c (access points renewed),5_4_eco input (after 5_3_eco),-84.4,-4469.8,-11.9,,1,8650.7,65074
+019_release_1_3,clean clone moved to c9ce9dd (clean-up route),6_final signoff FAIL (slack; clocks; routing; rebuilt),-35.0,-120.1,+3.2,0,1,8654.7,65113
+019_release_1_3,second clone of 205d597 with runs 015 and 017 build folders,6_final signoff PASS (releases 1.0; 1.1; 1.2),+47.5,0,+5.0,0,0,8567.5,64490

@@ -42,7 +42,7 @@ so each is named by its commit.
 | 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in run 019 |
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017 and 019 |
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in run 019 |
-| 1.3 | @@R13@@ | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 and 019) | @@R13STATUS@@ |
+| 1.3 | not released | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 and 019) | **not signed off**: the routed layout misses setup at SS by 35.0 ps and keeps one router marker (run 019) |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
 constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
@@ -66,7 +66,49 @@ with `signoff/procyon_tile_compact.toml`, and its own final checks
 
 ### Release 1.3
 
-@@R13TEXT@@
+Release 1.3, the compact tile, is **not signed off**, and no commit is
+named as its release. Its trial (run 018) closed the floorplan question:
+after two floorplans whose global routes overflowed beside the east
+reorder macro (221 and 156), floorplan B with a placement density of 0.55
+and lower global-route adjustments on M4 to M7 placed with +48.0 ps at SS
+and routed globally with no overflow. Its first full flow (run 019, a clean
+clone beside the locked folder, moved forward from 71ecf92 to c9ce9dd)
+reached GDS, but the final stage's own figures read:
+
+    6_final  setup -35.0  tns -120.1  hold ss 22.0  ff 3.2  cells 65113  slvt 19.9%  area 8654.7
+
+The worst path runs from `schedule/phase_next[2]` to
+`operand_network/select[16]` through three HB4 hold buffers (313 ps) that
+the first ECO stage put on the select cones of the operand network, after
+its clock edits split a leaf of the network's gated tree for slew. The
+detailed route also keeps one marker that sixty iterations of each route
+and a clean-up stage only moved: an M3 line end 13 nm from the top edge of
+bank 4 at x = 125.1 um. The first ECO stage had stopped three times on
+DRT-1231 before its access points were renewed. A sign-off run on that
+layout (stopped at the end of the session) failed `slack`, `clocks`,
+`routing` and `rebuilt` (no views are committed) and passed the 24 checks
+that reported besides, `frozen`, `equiv`, `ir`, `drc`, `lvs` and
+`mutants` among them. Every miss stands in `tb/pending` with its figure
+and cause.
+
+The figures measured so far are given below beside release 1.1's.
+
+| Target (block implementation specification) | Compact tile, run 019 | Release 1.1 at 941 ps | Source |
+|---|---|---|---|
+| Outline: core 216.00 x 108.00 um, die at most 24,032.6 um², 60% starting utilization | die 218.16 x 110.16 um (24,032.5 um²), 60.0% start; floorplan check and its three rejects pass | 31,389.6 um², 45.7% | own `make compact-floorplan-check`, `doc/specification.rst` 14.2 |
+| Trial placed timing at SS within about 5% of the period | +48.0 ps with an ideal clock (floorplan B, trial C) | \- | run 018 |
+| Global route with no overflow | 0 (trial C and the full flow) | 0 | run 018, run 019 |
+| Clock 1.0625 GHz (941 ps) in `func` | **-35.0 ps** at SS, TNS -120.1 ps (flow's figure on the extracted final layout) | +43.4 ps | `6_final` stage report |
+| Hold at SS and FF, 8 ps uncertainty | +22.0 ps at SS, +3.2 at FF (flow's figure) | +13.3, +5.1 | `6_final` stage report |
+| SLVT at most 32% of cells | 19.9% | 21.2% | `6_final` stage report |
+| DRC and LVS clean | deck: 0 markers on the 53 windows of 264 it drew; LVS 7 of 7; but one router marker (M3 spacing to bank 4's obstruction), which `routing` fails | 0 markers, LVS 7 of 7 | sign-off `drc`, `lvs`, `routing` |
+| Clock tree at SS: latest insertion at most 330 ps, spread at most 110 ps (section 14.6) | **353.2 ps, 142.6 ps** (210.6 to 353.2 ps) | 367.3 ps, 135.4 ps | own `make compact-final-checks` |
+| Cells, hold buffers | 65,113 cells, 1,212 hold buffers | 64,882, 813 | own `make compact-final-checks` |
+| Scan: 16 chains flushed, chain ends free-running | flush passes, 32 chain ends judged; rejects fail | passes | own `make compact-final-checks` |
+| Sign-off (partial, stopped) | `slack`, `clocks`, `routing`, `rebuilt` fail; `frozen`, `equiv`, `ir`, `drc`, `lvs`, `mutants` and 18 more pass | SIGNOFF PASS | `signoff run signoff/procyon_tile_compact.toml` |
+
+These figures come from the clean clone of run 019 at commit c9ce9dd; the
+documents and records that followed change no stage input.
 
 ### Release 1.2
 
@@ -266,7 +308,15 @@ notes with its outline and pin table (C3, `doc/integration.rst` section
 12); the review rows C1 to C3; CI with the compact tile's flow through
 placement, its early sign-off and floorplan checks.
 
-@@R13OPEN@@
+Open in release 1.3 (`tb/pending`, run 019): setup at SS (-35.0 ps on the
+first final layout) and the tree targets, both caused by late gated
+branches of the operand network and slot 4 and by the first ECO stage's
+hold buffers on the network's select cones; the router marker at bank 4's
+top edge, which needs a placement keep-out beside the banks' north edges or
+an ECO that moves the cells there; the views, the record and the release
+run, which wait for a signed-off layout. The compact floorplan, trial and
+settings are not in doubt: the global route has no overflow and the
+placed timing keeps +48.0 ps.
 
 Open, and weaknesses found along the way:
 
