@@ -259,8 +259,8 @@ checks had reported:
 ``grid``, ``equiv``, ``coverage``, ``parasitics``, ``electrical``,
 ``crossings``, ``corners``, ``macros``, ``lvs``, ``exceptions``,
 ``constrained``, ``sdc``, ``gatesim``, ``power``, ``ir``, ``mutants`` and
-``drc`` passed. ``rtl``, ``goals``, ``faults`` and ``record`` had not
-reported. Each failed check stands in ``tb/pending`` with its figure and
+``drc`` passed, and then ``rtl`` (786 s) and ``goals``. ``faults`` and
+``record`` had not reported. Each failed check stands in ``tb/pending`` with its figure and
 cause, and so does ``record``, which cannot pass before a compact sign-off
 has been recorded.
 
@@ -284,6 +284,10 @@ so both tree targets of the specification (section 14.6) are missed, by
 23.2 ps and 32.6 ps; the own check stands in ``tb/pending`` as
 ``compact_clock_spread``. The views and the model check had not run when
 the session ended.
+
+The layout picture (``make compact-image``) was drawn from this GDS:
+
+.. image:: ../doc/images/procyon_tile_compact.png
 
 Not checked
 -----------

@@ -86,7 +86,7 @@ and a clean-up stage only moved: an M3 line end 13 nm from the top edge of
 bank 4 at x = 125.1 um. The first ECO stage had stopped three times on
 DRT-1231 before its access points were renewed. A sign-off run on that
 layout (stopped at the end of the session) failed `slack`, `clocks`,
-`routing` and `rebuilt` (no views are committed) and passed the 24 checks
+`routing` and `rebuilt` (no views are committed) and passed the 26 checks
 that reported besides, `frozen`, `equiv`, `ir`, `drc`, `lvs` and
 `mutants` among them. Every miss stands in `tb/pending` with its figure
 and cause.
@@ -105,10 +105,16 @@ The figures measured so far are given below beside release 1.1's.
 | Clock tree at SS: latest insertion at most 330 ps, spread at most 110 ps (section 14.6) | **353.2 ps, 142.6 ps** (210.6 to 353.2 ps) | 367.3 ps, 135.4 ps | own `make compact-final-checks` |
 | Cells, hold buffers | 65,113 cells, 1,212 hold buffers | 64,882, 813 | own `make compact-final-checks` |
 | Scan: 16 chains flushed, chain ends free-running | flush passes, 32 chain ends judged; rejects fail | passes | own `make compact-final-checks` |
-| Sign-off (partial, stopped) | `slack`, `clocks`, `routing`, `rebuilt` fail; `frozen`, `equiv`, `ir`, `drc`, `lvs`, `mutants` and 18 more pass | SIGNOFF PASS | `signoff run signoff/procyon_tile_compact.toml` |
+| Sign-off (partial, stopped) | `slack`, `clocks`, `routing`, `rebuilt` fail; `frozen`, `equiv`, `ir`, `drc`, `lvs`, `mutants`, `rtl` and 19 more pass | SIGNOFF PASS | `signoff run signoff/procyon_tile_compact.toml` |
 
 These figures come from the clean clone of run 019 at commit c9ce9dd; the
 documents and records that followed change no stage input.
+
+![The compact tile](doc/images/procyon_tile_compact.png)
+
+The compact tile's first final layout (run 019, not signed off, `make
+compact-image`), drawn as the overview above: the outer bank pairs at the
+core's west and east edges and the reorder macros over the inner channels.
 
 ### Release 1.2
 
