@@ -18,6 +18,32 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Keep-out rows along the macros' north and south edges. The rows do not
+# end on the macros' edges: the first row above a bank starts 72 nm over
+# its top edge, and the row below ends 48 nm under its foot. In run 019 a
+# wire on M3 to a pin in the row above bank 4 came 13 nm from the bank's
+# edge, under the M3 spacing, and neither ECO route nor the clean-up stage
+# removed it. No cell is placed in the row that touches a macro edge, or in
+# the part of a row between that row and the edge.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set row_y0    [[$block getCoreArea] yMin]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set keepouts  0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    # Row boundaries just past each edge, then one more row.
+    set above [expr {$row_y0 + (([$box yMax] - $row_y0 + $row_pitch - 1) / $row_pitch + 1) * $row_pitch}]
+    set below [expr {$row_y0 + (([$box yMin] - $row_y0) / $row_pitch - 1) * $row_pitch}]
+    foreach {y0 y1} [list [$box yMax] $above $below [$box yMin]] {
+        create_blockage -region [list [expr {double([$box xMin]) / $dbu}] [expr {double($y0) / $dbu}] \
+                                      [expr {double([$box xMax]) / $dbu}] [expr {double($y1) / $dbu}]]
+        incr keepouts
+    }
+}
+puts "macro edge keep-outs: $keepouts"
+
 # The cells fill 48% of the free core, so a target of 0.55 spreads the
 # network and the reorder buffers' neighbours, where the trials packed
 # 54% under a target of 0.60 and the overflow lay.

@@ -13,6 +13,7 @@
 # for any pin that still fails.
 
 source flow/scripts/4_0_corners.tcl
+source compact/scripts/repair.tcl
 open_stage $eco_from
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -76,7 +77,9 @@ global_route -start_incremental
 if {$eco_clock} {
     source flow/scripts/clock_eco.tcl
 }
-repair_setup_and_hold 5 5
+# Hold buffers keep 10 ps of setup slack on the extracted figures, for the
+# wires that the route gives them (repair.tcl).
+compact_repair_setup_and_hold 5 5 "" 10
 
 set locked {}
 dict for {name master} $masters {

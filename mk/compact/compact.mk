@@ -113,7 +113,8 @@ $(eval $(call compact_stage,2_6_scan,2_5_pdn,flow/scripts/2_6_scan.tcl))
 $(eval $(call compact_stage,3_1_place,2_6_scan,compact/scripts/3_1_place.tcl))
 $(eval $(call compact_stage,3_2_repair,3_1_place,flow/scripts/3_2_repair.tcl))
 $(eval $(call compact_stage,3_3_scan,3_2_repair,flow/scripts/3_3_scan.tcl))
-$(eval $(call compact_stage,4_1_cts,3_3_scan,g1125/scripts/4_1_cts.tcl))
+$(eval $(call compact_stage,4_1_cts,3_3_scan,compact/scripts/4_1_cts.tcl))
+$(COMPACT_FLOW)/4_1_cts.inputs: compact/scripts/repair.tcl
 $(eval $(call compact_stage,5_1_groute,4_1_cts,compact/scripts/5_1_groute.tcl))
 $(eval $(call compact_stage,5_2_droute,5_1_groute,flow/scripts/5_2_droute.tcl))
 
@@ -126,10 +127,12 @@ $(COMPACT_FLOW)/3_1_place.inputs $(COMPACT_FLOW)/trial_groute.inputs: compact/sc
 # The grade's ECO stages, with their pin access retries, and the access
 # points of every pin renewed before the detailed route.
 $(COMPACT_FLOW)/5_3_eco.inputs: $(COMPACT_FLOW)/5_2_droute.odb compact/scripts/5_3_eco.tcl compact/scripts/eco.tcl \
+                                compact/scripts/repair.tcl \
                                 $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
 
 $(COMPACT_FLOW)/5_4_eco.inputs: $(COMPACT_FLOW)/5_3_eco.odb compact/scripts/5_4_eco.tcl compact/scripts/eco.tcl \
+                                compact/scripts/repair.tcl \
                                 $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
 
