@@ -30,6 +30,34 @@ set dbu       [$block getDbUnitsPerMicron]
 set row_y0    [[$block getCoreArea] yMin]
 set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 set keepouts  0
+
+# The well taps stand in these rows already, so each strip is cut into the
+# spans between them: the placement check finds a tap under a blockage out
+# of its row.
+proc free_spans {x0 x1 y0 y1} {
+    set taken {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED" &&
+            [$inst getPlacementStatus] ne "FIXED"} continue
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        lappend taken [list [$box xMin] [$box xMax]]
+    }
+    set spans {}
+    set from $x0
+    foreach span [lsort -integer -index 0 $taken] {
+        lassign $span left right
+        if {$left > $from} {
+            lappend spans $from $left
+        }
+        set from [expr {max($from, $right)}]
+    }
+    if {$from < $x1} {
+        lappend spans $from $x1
+    }
+    return $spans
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -37,12 +65,15 @@ foreach inst [$block getInsts] {
     set above [expr {$row_y0 + (([$box yMax] - $row_y0 + $row_pitch - 1) / $row_pitch + 1) * $row_pitch}]
     set below [expr {$row_y0 + (([$box yMin] - $row_y0) / $row_pitch - 1) * $row_pitch}]
     foreach {y0 y1} [list [$box yMax] $above $below [$box yMin]] {
-        create_blockage -region [list [expr {double([$box xMin]) / $dbu}] [expr {double($y0) / $dbu}] \
-                                      [expr {double([$box xMax]) / $dbu}] [expr {double($y1) / $dbu}]]
-        incr keepouts
+        foreach {x0 x1} [free_spans [$box xMin] [$box xMax] $y0 $y1] {
+            create_blockage -region [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                                          [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+            incr keepouts
+        }
     }
 }
 puts "macro edge keep-outs: $keepouts"
+
 
 # The cells fill 48% of the free core, so a target of 0.55 spreads the
 # network and the reorder buffers' neighbours, where the trials packed

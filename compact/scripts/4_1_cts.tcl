@@ -3,7 +3,7 @@
 # Clock tree of the compact tile by band, setup and hold repair
 # ==========================================================================
 
-# The grade's tree script, with three changes from run 019 of the compact
+# The grade's tree script, with four changes from run 019 of the compact
 # tile, whose routed tree spread 142.6 ps at SS against 110:
 #
 # - The unit clock gates' feed net is built by the tree builder too. Left
@@ -11,11 +11,13 @@
 #   227 to 239 ps of slew at SS once routed, and the gates' registers came
 #   up to 66 ps after the free-running ones, where the estimate at this
 #   stage had them within 28 ps.
-# - Registers far from their leaf buffer get a buffer of their own at this
-#   stage. The tree builder left four of slot 4's registers 103 to 126 um
-#   from their leaf buffer; the routed ECO split that leaf, and its new
-#   buffer still saw 110 ps of slew and clocked the latest register of the
-#   tile, 353.2 ps at SS.
+# - Gated registers far from their leaf buffer get a clone of their clock
+#   gate beside them. The tree builder left four of slot 4's registers 103
+#   to 126 um from their leaf buffer; the routed ECO split that leaf, and
+#   its new buffer still saw 110 ps of slew and clocked the latest register
+#   of the tile, 353.2 ps at SS.
+# - The gate branches are balanced in both directions, each step kept only
+#   where it brings the gate nearer the free-running mean.
 # - Hold is repaired with a setup margin (repair.tcl).
 
 source flow/scripts/4_0_corners.tcl
@@ -219,15 +221,17 @@ place_at [$block findInst clkbuf_gates] $pin_x $pin_y
 
 # ---------------------------------------------------------------- far registers
 
-# A register more than far_um from its leaf buffer moves, with the other far
-# registers of that leaf within cluster_um of it, to a new buffer at their
-# centre, driven from the leaf's parent net. Where that buffer lies more
-# than repeat_um from the parent net's driver, a second buffer halfway
-# drives it, so that no clock wire is much longer than a leaf's.
+# A gated register more than far_um from its leaf buffer gets a clone of its
+# unit's clock gate beside it, with the same enable, test enable and clock
+# feed, together with the other far registers of that leaf within
+# cluster_um of it. The clones join the gate branches below and are
+# balanced as they are. In run 019 a leaf buffer (or a buffer of its own on
+# the leaf's parent net, tried on that placement) left these registers on a
+# clock wire of 50 to 130 um, at 110 ps of slew once routed.
 set far_um     45.0
 set cluster_um 40.0
-set repeat_um  60.0
 set far_count  0
+set icg_master [$db findMaster ICGx2_ASAP7_75t_L]
 
 proc centre_of {inst} {
     set box [$inst getBBox]
@@ -236,6 +240,23 @@ proc centre_of {inst} {
 
 proc distance_um {a b} {
     return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
+}
+
+# The clock gate above a tree net, or NULL for a free-running branch.
+proc gate_of {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return NULL
+        }
+        set net [[$driver findITerm A] getNet]
+    }
 }
 
 set far_leaves {}
@@ -260,8 +281,11 @@ foreach net [$block getNets] {
 
 foreach leaf $far_leaves {
     lassign $leaf net far
-    set parent [[[driver_of $net] findITerm A] getNet]
-    set parent_at [centre_of [driver_of $parent]]
+    set gate [gate_of $net]
+    if {$gate eq "NULL"} {
+        puts "far registers: [llength $far] on the free-running leaf [$net getName], left there"
+        continue
+    }
     while {[llength $far]} {
         set seed  [centre_of [[lindex $far 0] getInst]]
         set group {}
@@ -281,29 +305,28 @@ foreach leaf $far_leaves {
             incr sum_x $x
             incr sum_y $y
         }
-        set at [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        set source $parent
-        set reach [distance_um $parent_at $at]
-        if {$reach > $repeat_um} {
-            set source [new_buffer BUFx12_ASAP7_75t_L clkbuf_far_repeat_$far_count $parent \
-                [expr {([lindex $parent_at 0] + [lindex $at 0]) / 2}] [expr {([lindex $parent_at 1] + [lindex $at 1]) / 2}]]
+        set name  clkgate_far_$far_count
+        set clone [odb::dbInst_create $block $icg_master $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set leaf_net [new_buffer BUFx12_ASAP7_75t_L clkbuf_far_$far_count $source {*}$at]
+        set gated [odb::dbNet_create $block ${name}_out]
+        $gated setSigType CLOCK
+        [$clone findITerm GCLK] connect $gated
         foreach iterm $group {
             $iterm disconnect
-            $iterm connect $leaf_net
+            $iterm connect $gated
         }
-        puts [format "far registers: %d from %s to clkbuf_far_%d, %.1f um from the parent's driver%s" \
-            [llength $group] [$net getName] $far_count $reach [expr {$reach > $repeat_um ? ", repeated" : ""}]]
+        place_at $clone [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        lappend gates $name
+        lappend branch_drivers $name
+        puts [format "far registers: %d from %s to %s, a clone of %s" \
+            [llength $group] [$net getName] $name [$gate getName]]
         incr far_count
     }
 }
-puts "far register buffers: $far_count"
+puts "clock gate clones for far registers: $far_count"
 detailed_placement
-
-set ::clock_tree_built 1
-read_constraints $sdc
-estimate_parasitics -placement
 
 # ---------------------------------------------------------------- branch arrivals
 
@@ -404,46 +427,130 @@ report_branches "branches at SS after the band balance"
 
 # ---------------------------------------------------------------- gate branches
 
-# Each unit clock gate gets a branch of its own from the centre: delay
-# buffers in front of its clock pin, one at a time, until its registers
-# come within half a buffer of the mean arrival of the free-running ones.
-# The gate's own delay is the gate and its tree, measured from its clock
-# pin. Hung on the band trees instead, the gates loaded their nets and
-# spread the centre band's registers over 88 ps.
-set gate_step_ps 12.0
+# Each unit clock gate, and each clone, is balanced against the mean arrival
+# of the free-running registers, one step a pass: an early gate gets a
+# delay buffer in front of its clock pin; a late one loses its last delay
+# buffer or, with none, moves to the parent net of its feed. A step that
+# leaves the gate further from the mean than before is undone, and that
+# gate is done. In run 019 (the grade's loop, BUFx4 steps of 30 to 45 ps
+# and additions only) the gates ended 12 ps early to 28 ps late.
+set gate_tolerance_ps 8.0
 set gate_buffers 0
 
-proc gate_delay {name} {
-    set inst [$::block findInst $name]
-    set pin  [$inst findITerm CLK]
-    set own  [expr {[mean_arrival [tree_flops [[$inst findITerm GCLK] getNet]]] - [clock_arrival $pin]}]
-    return [list $pin $own [clock_arrival $pin]]
+proc gate_mean {name} {
+    return [mean_arrival [tree_flops [[[$::block findInst $name] findITerm GCLK] getNet]]]
 }
 
+proc delay_driver {name} {
+    set driver [driver_of [[[$::block findInst $name] findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match clkbuf_gate_* [$driver getName]]} {
+        return $driver
+    }
+    return NULL
+}
+
+# The pin of the gate's chain on its feed net: the clock pin, or the input
+# of its first delay buffer.
+proc feed_pin {name} {
+    set pin [[$::block findInst $name] findITerm CLK]
+    while {1} {
+        set driver [driver_of [$pin getNet]]
+        if {$driver eq "NULL" || ![string match clkbuf_gate_* [$driver getName]]} {
+            return $pin
+        }
+        set pin [$driver findITerm A]
+    }
+}
+
+proc step_gate {name direction} {
+    set gate [$::block findInst $name]
+    set pin  [$gate findITerm CLK]
+    if {$direction eq "later"} {
+        lassign [$gate getLocation] x y
+        set net [new_buffer BUFx4_ASAP7_75t_L clkbuf_gate_$::gate_buffers [$pin getNet] $x $y]
+        $pin disconnect
+        $pin connect $net
+        incr ::gate_buffers
+        return [list remove $name]
+    }
+    set delay [delay_driver $name]
+    if {$delay ne "NULL"} {
+        set from [[$delay findITerm A] getNet]
+        set out  [[$delay findITerm Y] getNet]
+        $pin disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $out
+        $pin connect $from
+        return [list add $name]
+    }
+    set feed   [feed_pin $name]
+    set net    [$feed getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] ||
+        [$driver getName] eq "clkbuf_gates"} {
+        return {}
+    }
+    $feed disconnect
+    $feed connect [[$driver findITerm A] getNet]
+    return [list reconnect $feed $net]
+}
+
+proc undo_step {undo} {
+    switch [lindex $undo 0] {
+        remove    { step_gate [lindex $undo 1] earlier }
+        add       { step_gate [lindex $undo 1] later }
+        reconnect {
+            lassign $undo - feed net
+            $feed disconnect
+            $feed connect $net
+        }
+    }
+}
+
+set gates_done {}
 for {set pass 0} {$pass < 12} {incr pass} {
     set free_flops {}
     foreach band $bands {
         lappend free_flops {*}[tree_flops [[[$block findInst clkbuf_top_$band] findITerm Y] getNet]]
     }
     set target [mean_arrival $free_flops]
-    set added 0
+    set steps {}
     foreach name $gates {
-        lassign [gate_delay $name] pin own arrival
-        set short [expr {$target - $own - $arrival}]
-        if {$short <= $gate_step_ps} continue
-        lassign [[$pin getInst] getLocation] x y
-        set net [new_buffer BUFx4_ASAP7_75t_L clkbuf_gate_$gate_buffers [$pin getNet] $x $y]
-        $pin disconnect
-        $pin connect $net
-        incr gate_buffers
-        incr added
+        if {$name in $gates_done} continue
+        set error [expr {[gate_mean $name] - $target}]
+        if {abs($error) <= $gate_tolerance_ps} continue
+        set undo [step_gate $name [expr {$error < 0 ? "later" : "earlier"}]]
+        if {$undo eq {}} {
+            lappend gates_done $name
+            continue
+        }
+        lappend steps [list $name $error $undo]
     }
-    puts [format "pass %d: free-running mean %.1f ps at SS, %d gates delayed" $pass $target $added]
-    if {!$added} break
+    if {![llength $steps]} break
     detailed_placement
     estimate_parasitics -placement
+    set undone 0
+    foreach step $steps {
+        lassign $step name error undo
+        set now [expr {[gate_mean $name] - $target}]
+        if {abs($now) >= abs($error)} {
+            undo_step $undo
+            lappend gates_done $name
+            incr undone
+        }
+    }
+    puts [format "pass %d: free-running mean %.1f ps at SS, %d gates stepped, %d undone" \
+        $pass $target [llength $steps] $undone]
+    if {$undone} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
-puts "gate delay buffers: $gate_buffers"
+set delays 0
+foreach inst [$block getInsts] {
+    incr delays [string match clkbuf_gate_* [$inst getName]]
+}
+puts "gate delay buffers: $delays"
 
 report_branches "branches at SS with the gates on the tree"
 
