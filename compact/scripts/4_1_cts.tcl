@@ -222,9 +222,10 @@ place_at [$block findInst clkbuf_gates] $pin_x $pin_y
 # ---------------------------------------------------------------- far registers
 
 # A gated register more than far_um from its leaf buffer gets a clone of its
-# unit's clock gate beside it, with the same enable, test enable and clock
-# feed, together with the other far registers of that leaf within
-# cluster_um of it. The clones join the gate branches below and are
+# unit's clock gate beside it, with the same enable and test enable,
+# together with the other far registers of that gate within cluster_um of
+# it. The clone's clock comes from the leaf net of the gates' feed tree
+# whose buffer is nearest. The clones join the gate branches below and are
 # balanced as they are. In run 019 a leaf buffer (or a buffer of its own on
 # the leaf's parent net, tried on that placement) left these registers on a
 # clock wire of 50 to 130 um, at 110 ps of slew once routed.
@@ -279,6 +280,8 @@ foreach net [$block getNets] {
     }
 }
 
+# Far registers by gate.
+set far_gates [dict create]
 foreach leaf $far_leaves {
     lassign $leaf net far
     set gate [gate_of $net]
@@ -286,6 +289,20 @@ foreach leaf $far_leaves {
         puts "far registers: [llength $far] on the free-running leaf [$net getName], left there"
         continue
     }
+    dict lappend far_gates [$gate getName] {*}$far
+}
+
+# Leaf nets of the feed tree: the nets on the gates' clock pins.
+set feed_nets {}
+foreach name $gates {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {$net ni $feed_nets} {
+        lappend feed_nets $net
+    }
+}
+
+dict for {gate_name far} $far_gates {
+    set gate [$block findInst $gate_name]
     while {[llength $far]} {
         set seed  [centre_of [[lindex $far 0] getInst]]
         set group {}
@@ -305,9 +322,20 @@ foreach leaf $far_leaves {
             incr sum_x $x
             incr sum_y $y
         }
+        set at    [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set feed  ""
+        set reach 0
+        foreach net $feed_nets {
+            set distance [distance_um $at [centre_of [driver_of $net]]]
+            if {$feed eq "" || $distance < $reach} {
+                set feed  $net
+                set reach $distance
+            }
+        }
         set name  clkgate_far_$far_count
         set clone [odb::dbInst_create $block $icg_master $name]
-        foreach pin {CLK ENA SE} {
+        [$clone findITerm CLK] connect $feed
+        foreach pin {ENA SE} {
             [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
         set gated [odb::dbNet_create $block ${name}_out]
@@ -317,11 +345,11 @@ foreach leaf $far_leaves {
             $iterm disconnect
             $iterm connect $gated
         }
-        place_at $clone [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        place_at $clone {*}$at
         lappend gates $name
         lappend branch_drivers $name
-        puts [format "far registers: %d from %s to %s, a clone of %s" \
-            [llength $group] [$net getName] $name [$gate getName]]
+        puts [format "far registers: %d of %s to %s, clocked from %s, %.1f um away" \
+            [llength $group] $gate_name $name [$feed getName] $reach]
         incr far_count
     }
 }
@@ -507,18 +535,29 @@ proc undo_step {undo} {
     }
 }
 
+# The feed tree's leaf nets are long, so that a step on one gate moves the
+# others on the same net by up to 30 ps: each pass steps one gate a feed
+# net, the one furthest from the mean.
 set gates_done {}
-for {set pass 0} {$pass < 12} {incr pass} {
+for {set pass 0} {$pass < 40} {incr pass} {
     set free_flops {}
     foreach band $bands {
         lappend free_flops {*}[tree_flops [[[$block findInst clkbuf_top_$band] findITerm Y] getNet]]
     }
     set target [mean_arrival $free_flops]
-    set steps {}
+    set worst [dict create]
     foreach name $gates {
         if {$name in $gates_done} continue
         set error [expr {[gate_mean $name] - $target}]
         if {abs($error) <= $gate_tolerance_ps} continue
+        set feed [[feed_pin $name] getNet]
+        if {![dict exists $worst $feed] || abs($error) > abs([lindex [dict get $worst $feed] 1])} {
+            dict set worst $feed [list $name $error]
+        }
+    }
+    set steps {}
+    foreach {feed pick} $worst {
+        lassign $pick name error
         set undo [step_gate $name [expr {$error < 0 ? "later" : "earlier"}]]
         if {$undo eq {}} {
             lappend gates_done $name
@@ -533,7 +572,11 @@ for {set pass 0} {$pass < 12} {incr pass} {
     foreach step $steps {
         lassign $step name error undo
         set now [expr {[gate_mean $name] - $target}]
-        if {abs($now) >= abs($error)} {
+        set kept [expr {abs($now) < abs($error)}]
+        set action [dict get {remove "delay" add "undelay" reconnect "move up"} [lindex $undo 0]]
+        puts [format "  %-40s %-8s %+6.1f -> %+6.1f ps%s" $name $action $error $now \
+            [expr {$kept ? "" : ", undone"}]]
+        if {!$kept} {
             undo_step $undo
             lappend gates_done $name
             incr undone
