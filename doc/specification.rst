@@ -1228,6 +1228,17 @@ M7     4           4.2%      4           3.5%
 Total  221                   156
 =====  ==========  ========  ==========  ========
 
+No cell stands in the row that touches a macro's north or south edge. The
+rows do not end on the macros' edges: the first row over a bank starts
+72 nm above its top edge, and the row under it ends 48 nm below its foot.
+In run 019 the router joined a pin in the row over bank 4 with an M3 wire
+13 nm from the bank's edge, under the M3 spacing, and neither ECO route
+nor the clean-up stage removed that marker. The placement stage therefore
+sets a hard placement blockage over each such row, the full width of the
+macro, cut around the well taps that stand in it already: 30 strips over
+the 20 edges of the 8 banks and 2 reorder macros, 98.2 um² or 0.57% of the
+core area without macros (17,241.9 um², run 020's placement).
+
 The trial's global route leaves out nets of more than 1,000 pins, which is
 the clock net alone. With the clock net's 6,305 pins before any tree, the
 first try ran for over ten minutes in overflow iterations and was stopped.
@@ -1238,13 +1249,49 @@ error. The effect of the settings is recorded with the trials (run 018).
 14.6 Clock tree
 ---------------
 
-The tree is the grade's design of section 13.3, built by the grade's tree
-script unchanged. The script finds the bands from the macros, so in the
+The tree is the grade's design of section 13.3, built by a copy of the
+grade's tree script with the changes listed below. The script finds the
+bands from the macros, so in the
 compact floorplan the bank band runs from the south edge to the bank tops
 at 55.01 um and is split at the middle of the die (x = 109.08 um), the
 centre band runs to the tops of the reorder macros at 97.17 um, and the
 north band lies above them. The pin buffer stands under ``clk`` at x =
 109.07 um.
+
+The first compact layout (run 019), built by the grade's script unchanged,
+missed both targets below. Its routed tree showed three causes, each met
+by a change in the compact tile's own tree script:
+
+* **Gate feed.** The grade hangs the 15 unit clock gates on one net from a
+  second buffer under the pin. Across the compact die that net, routed,
+  had 227 to 239 ps of slew at SS at the gates' delay buffers, and the
+  gated registers came up to 66 ps after the free-running ones, where the
+  tree stage's estimate had them within 28 ps. In the compact tile that
+  net is a root for the tree builder too, which buffers it as any other
+  branch; its driver stays under the pin.
+* **Far gated registers.** The tree builder left four of slot 4's
+  registers 103 to 126 um from their leaf buffer. The ECO's leaf split
+  gave them a buffer of their own, whose input still saw 110 ps of slew;
+  it clocked the latest register of the tile (353.2 ps at SS) and broke
+  sign-off's clock slew limit at TT (65.0 ps against 60). A gated register
+  more than 45 um from its leaf buffer now gets, with the other far
+  registers of that gate within 40 um of it, a clone of its unit's clock
+  gate beside it, with the same enable and test enable, clocked from the
+  nearest leaf net of the gate feed. Sign-off's equivalence check proves
+  clock gates as enables, so a clone needs no exception.
+* **Gate balance.** The grade's loop only adds a delay buffer in front of
+  an early gate, in steps of 30 to 45 ps at SS with a BUFx4. The compact
+  loop also steps a late gate forward (it loses its last delay buffer or,
+  with none, moves to the parent net of its feed), steps one gate a feed
+  net a pass, since a step on a long feed net moves the other gates on it
+  by up to 30 ps, and keeps a step only where it brings the gate nearer
+  the free-running registers' mean arrival (tolerance 8 ps).
+
+Hold repair in the tree stage and in the routed ECO stages keeps a setup
+margin on the paths that it buffers (20 ps in the tree stage, 10 ps on the
+extracted figures of the ECO stages). Release 1.0's repair keeps none; in
+run 019 the first ECO's hold buffers on the operand network's select cones
+left that path at -84.4 ps of setup once routed.
 
 The compact tile runs at release 1.0's 941 ps, where release 1.0's tree,
 with 354.7 ps of latest insertion and 123.1 ps of spread at SS, closed
