@@ -75,7 +75,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$eco_clock} {
+    source compact/scripts/leaf_regroup.tcl
+    set leaves_before [leaf_snapshot]
     source flow/scripts/clock_eco.tcl
+    leaf_regroup $leaves_before
 }
 # Hold buffers keep 10 ps of setup slack on the extracted figures, for the
 # wires that the route gives them (repair.tcl).

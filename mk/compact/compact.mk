@@ -127,7 +127,7 @@ $(COMPACT_FLOW)/3_1_place.inputs $(COMPACT_FLOW)/trial_groute.inputs: compact/sc
 # The grade's ECO stages, with their pin access retries, and the access
 # points of every pin renewed before the detailed route.
 $(COMPACT_FLOW)/5_3_eco.inputs: $(COMPACT_FLOW)/5_2_droute.odb compact/scripts/5_3_eco.tcl compact/scripts/eco.tcl \
-                                compact/scripts/repair.tcl \
+                                compact/scripts/repair.tcl compact/scripts/leaf_regroup.tcl \
                                 $(COMPACT_COMMON) FORCE
 	$(hash_inputs)
 
