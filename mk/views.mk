@@ -149,11 +149,14 @@ VIEWS_PATCH = patch -s --no-backup-if-mismatch --reject-file=- -o -
 # moved in from the edge and another dropped. The damage is a patch on the
 # built file (50 kB) rather than a whole copy, so that it serves the ECO's
 # abstract as well.
+# A tile with pin positions of its own (the compact tile) names its own
+# damaged copy in VIEWS_LEF_DAMAGE.
 VIEWS_BAD_LEF = $(VIEWS_WORK)/lef_rejects
+VIEWS_LEF_DAMAGE ?= tests/views/bad/procyon_tile_lef.patch
 
-lef-check-rejects: $(VIEWS_BUILD)/procyon_tile.lef tests/views/bad/procyon_tile_lef.patch tests/views/check_bad_lef.tcl
+lef-check-rejects: $(VIEWS_BUILD)/procyon_tile.lef $(VIEWS_LEF_DAMAGE) tests/views/check_bad_lef.tcl
 	rm -rf $(VIEWS_BAD_LEF) && mkdir -p $(VIEWS_BAD_LEF)
-	$(VIEWS_PATCH) $< tests/views/bad/procyon_tile_lef.patch > $(VIEWS_BAD_LEF)/damaged.lef
+	$(VIEWS_PATCH) $< $(VIEWS_LEF_DAMAGE) > $(VIEWS_BAD_LEF)/damaged.lef
 	! BAD_LEF=$(VIEWS_BAD_LEF)/damaged.lef VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_BUILD=$(VIEWS_BAD_LEF) \
 	    $(VIEWS_OPENROAD) tests/views/check_bad_lef.tcl > $(VIEWS_WORK)/lef_check_rejects.log 2>&1
 	grep -qF "VIEWS FAIL: LEF pin s_axis_tvalid does not reach the die edge" $(VIEWS_WORK)/lef_check_rejects.log

@@ -218,7 +218,8 @@ compact-early: $(COMPACT_FLOW)/3_2_repair.odb $(COMPACT_SRC)/design.json
 # The compact tile's views go to a build folder of their own, from release
 # 1.0's constraints at 941 ps, and are committed under compact/.
 COMPACT_VIEWS      := $(COMPACT_BUILD)/views
-COMPACT_VIEWS_VARS  = VIEWS_SOURCE=$(COMPACT_FINAL) VIEWS_BUILD=$(COMPACT_VIEWS)
+COMPACT_VIEWS_VARS  = VIEWS_SOURCE=$(COMPACT_FINAL) VIEWS_BUILD=$(COMPACT_VIEWS) \
+                      VIEWS_LEF_DAMAGE=tests/compact/bad/procyon_tile_lef.patch
 
 .PHONY: compact-views compact-views-update compact-signoff
 
