@@ -244,7 +244,7 @@ off as before. C3 collects three figures of the plan that were corrected.
 |       |          | Release 1.0 as built has the I/O band to   | um, and the bank band's channels and | global route overflow and          |
 |       |          | 17.33 um and the bank band to 59.33 um, so | gaps take the logic that the data    | congestion map of floorplans A and |
 |       |          | its centre band is 65.4 by 247.3 um        | flow puts at the banks. The first    | B; routed sign-off of the compact  |
-|       |          | (15,710 um² without the reorder macros).   | run is a trial through global route  | tile (run 019)                     |
+|       |          | (15,710 um² without the reorder macros).   | run is a trial through global route  | tile (runs 019 and 020)            |
 |       |          | Kept at those heights, the compact centre  | at the fixed outline, and a miss is  |                                    |
 |       |          | band is 49.75 by 216 um (10,278 um²). The  | met by a new floorplan, never a      |                                    |
 |       |          | whole cut falls on the centre, whose       | larger outline (block specification, |                                    |
@@ -266,10 +266,10 @@ off as before. C3 collects three figures of the plan that were corrected.
 | C3    | low      | The plan gave the south pin pitch as 0.82  | Figures corrected (block             | pin table of the integration notes |
 |       |          | um against 0.94 um. The pin script spreads | specification, section 14.4). Hold   | (section 12.2) against the compact |
 |       |          | the 264 pins at 0.768 or 0.816 um on the   | buffers are counted by cause, as in  | tile's LEF; hold census of the     |
-|       |          | M5 grid, and release 1.0's pitch is 0.912  | the grade (block specification,      | compact tile's sign-off (run 019)  |
-|       |          | um. The plan also cited channel figures (0 | section 14.6).                       |                                    |
-|       |          | and 9 hold buffers) from runs 010 and 012, |                                      |                                    |
-|       |          | which had 3,675 hold buffers, not the      |                                      |                                    |
+|       |          | M5 grid, and release 1.0's pitch is 0.912  | the grade (block specification,      | compact tile's sign-off (runs 019  |
+|       |          | um. The plan also cited channel figures (0 | section 14.6).                       | and 020); the 45 rows of the pin   |
+|       |          | and 9 hold buffers) from runs 010 and 012, |                                      | table equal the committed LEF      |
+|       |          | which had 3,675 hold buffers, not the      |                                      | (run 020)                          |
 |       |          | released 800 or the grade's 1,150.         |                                      |                                    |
 +-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
 

@@ -774,11 +774,10 @@ North pins                 Dir  Count  West        East        Pitch
 
 ``make compact-views`` builds the compact tile's views from its final
 database into ``build/compact/views/``, with release 1.0's scripts and
-checks (section 7). The LEF and the Liberty models at SS, TT and FF are to
-be committed under ``compact/lef/`` and ``compact/lib/`` once a compact
-layout is signed off, named only by the compact tile's sign-off
-configuration, so that each release's ``rebuilt`` check finds exactly its
-own. None is committed yet (run 019). They are the compact tile's own views. The
+checks (section 7). The LEF and the Liberty models at SS, TT and FF are
+committed under ``compact/lef/`` and ``compact/lib/`` (run 020), named
+only by the compact tile's sign-off configuration, so that each release's
+``rebuilt`` check finds exactly its own. They are the compact tile's own views. The
 abstract has the compact outline, pin positions and straps, and the models
 carry the compact tile's timing, so neither can stand in for the views of
 releases 1.0 to 1.2, nor theirs for the compact tile's.
@@ -787,7 +786,9 @@ The hand-off SDCs are made from release 1.0's constraints, unchanged, at
 941 ps in ``func`` and 4.0 ns in ``shift``, with the port budgets of
 section 6. The make variables of section 7 keep their defaults for the
 compact tile. The model check compares the compact tile's models with its
-flat layout in both modes at SS and FF.
+flat layout in both modes at SS and FF, and passed on run 020's layout.
+The LEF check's reject uses a damaged copy of the compact abstract of its
+own, since the compact pins stand elsewhere than release 1.0's.
 
 12.4 Clock
 ----------
@@ -796,16 +797,16 @@ The compact tile's tree is the 1.125 GHz grade's design, built by band from
 a buffer under the clock pin (block specification, sections 13.3 and 14.6),
 so its insertion differs from release 1.1's. The top must balance the
 compact tile's ``clk`` to the mean arrival at its port registers given
-below, as sign-off measures it, and not to release 1.1's. No compact
-layout is signed off yet (run 019), so its column is left open until the
-release run gives it.
+below, as sign-off measured it (run 020), and not to release 1.1's. The
+compact tile's arrival is 14.2 ps earlier at SS, 4.7 ps earlier at TT and
+0.1 ps later at FF.
 
 ======  ============================  ==========================  ================================
-Corner  Mean arrival, compact (019)   Mean arrival, 1.1 (015)     Port registers from mean (019)
+Corner  Mean arrival, compact (020)   Mean arrival, 1.1 (015)     Port registers from mean (020)
 ======  ============================  ==========================  ================================
-SS      not released                  265.2 ps                    not released
-TT      not released                  197.0 ps                    not released
-FF      not released                  158.9 ps                    not released
+SS      251.0 ps                      265.2 ps                    19.1 ps at most
+TT      192.3 ps                      197.0 ps                    13.3 ps at most
+FF      159.0 ps                      158.9 ps                    11.2 ps at most
 ======  ============================  ==========================  ================================
 
 The port budgets of section 6 hold unchanged and count from these

@@ -1329,26 +1329,48 @@ the macro pins.
 14.7 Results
 ------------
 
-The compact tile's clock tree on its first final layout, as the project's
-clock script measures it (``make compact-final-checks``, run 019), is given
-below beside release 1.0's (run 014) and release 1.2's (run 017). That
-layout is not signed off (run 019).
+The compact tile's clock tree, as the project's clock script measures it
+on the extracted final layout (``make compact-final-checks``), is given
+below for the first layout (run 019, the grade's tree script) and for the
+signed-off layout of run 020 (the compact tile's own tree script), beside
+release 1.0's (run 014) and release 1.2's (run 017).
 
-=======================================  =============  =============  =============  =========
-Figure at SS                             Release 1.0    Release 1.2    Compact        Target
-=======================================  =============  =============  =============  =========
-Earliest register insertion              231.6 ps       204.8 ps       210.6 ps       \-
-Latest register insertion                354.7 ps       304.5 ps       353.2 ps       330 ps
-Register spread                          123.1 ps       99.7 ps        142.6 ps       110 ps
-Macro clock pins                         199.2 to       196.9 to       197.0 to       \-
-                                         267.4 ps       262.1 ps       250.0 ps
-Hold buffers                             800            1,150          1,212          \-
-=======================================  =============  =============  =============  =========
+=============================  ===========  ===========  ===========  ===========  ========
+Figure at SS                   Release 1.0  Release 1.2  Compact      Compact      Target
+                                                         (019)        (020)
+=============================  ===========  ===========  ===========  ===========  ========
+Earliest register insertion    231.6 ps     204.8 ps     210.6 ps     205.7 ps     \-
+Latest register insertion      354.7 ps     304.5 ps     353.2 ps     317.7 ps     330 ps
+Register spread                123.1 ps     99.7 ps      142.6 ps     112.0 ps     110 ps
+Macro clock pins               199.2 to     196.9 to     197.0 to     199.7 to     \-
+                               267.4 ps     262.1 ps     250.0 ps     250.5 ps
+Hold buffers                   800          1,150        1,212        1,115        \-
+=============================  ===========  ===========  ===========  ===========  ========
 
-Both targets are missed. The latest register (``g_slot[4].slot``'s
-``multiply_restart``) hangs on a leaf of slot 4's gated tree whose slew
-was 102.6 ps at SS before the first ECO stage split it, and the operand
-network's gated branch came about 28 ps after the free-running registers
-already in the tree stage. The grade's script delays early gates but
-cannot bring a late one forward, and it leaves the slew of a gated leaf
-to the ECO stage. Both belong in the tree stage of the next run.
+In run 020 the latest insertion meets its target with 12.3 ps to spare,
+and the spread misses its target by 2.0 ps. The tree stage itself was
+within both: on the first final layout of run 020, with release 1.0's leaf
+split in the ECO, the same tree read 308.3 ps and 102.6 ps. The latest
+registers are four of address generator 3, which the ECO's regrouped leaf
+split (section 14.8) hangs on a buffer 48 um from the driver of the
+leaf's parent net. Routed, the gated branches' means lay between 246.3 ps
+(address generator 3) and 291.7 ps (the operand network) and the
+free-running bands' between 251.8 and 283.6 ps, against 246 to 334 ps for
+the gates in run 019. The miss stands as an open item; the regrouped split
+should take its driver from the parent-level net nearest its group.
+
+14.8 Routed clock ECO
+---------------------
+
+Release 1.0's clock ECO (its first routed ECO stage) splits a leaf whose
+slowest clock pin is over 55 ps at SS by moving the half of its sinks
+farthest from its buffer to a new buffer at their centre. On the first
+final layout of run 020 that put a buffer between two groups of one
+centre leaf, twelve constant registers beside the leaf's buffer and four
+registers of address generator 3 some 35 um east, and four of its sinks
+reached 94.0 ps of clock slew at TT, over sign-off's 60 ps. The compact
+ECO keeps release 1.0's rules and regroups each split by place afterwards:
+the sinks of the leaf and of its split are cut in two groups by two-means,
+started from the two sinks farthest apart; the group nearer the leaf's
+buffer stays on it, and the split's buffer moves to the centre of the
+other group. Port-register taps are unchanged.

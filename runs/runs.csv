@@ -38,3 +38,7 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019_release_1_3,clean clone moved to 83c2d8c (access points renewed),5_4_eco input (after 5_3_eco),-84.4,-4469.8,-11.9,,1,8650.7,65074
 019_release_1_3,clean clone moved to c9ce9dd (clean-up route),6_final signoff FAIL (slack; clocks; routing; rebuilt),-35.0,-120.1,+3.2,0,1,8654.7,65113
 019_release_1_3,second clone of 205d597 with runs 015 and 017 build folders,6_final signoff PASS (releases 1.0; 1.1; 1.2),+47.5,0,+5.0,0,0,8567.5,64490
+020_release_1_3,clean clone at 93867f8 (keep-out strips over the well taps),3_2_repair failed (DPL-0033 placement check: 14 taps under the strips),,,,,,,
+020_release_1_3,clean clone moved to 26305bd (own tree script),5_2_droute (no router marker),-0.8,-1.1,-0.9,0,0,8630.8,64920
+020_release_1_3,clean clone at 6582bed (views of the first final layout),6_final signoff FAIL (clocks: 94.0 ps clock slew at TT after the ECO's leaf split),+6.2,0,+5.1,0,0,8638.4,65005
+020_release_1_3,clean clone moved to abd476b (leaf splits regrouped; second ECO pass),6_final signoff PASS (--record; own clock spread 112.0 ps over its 110 ps target),+8.0,0,+5.0,0,0,8639.0,65010

@@ -42,7 +42,7 @@ so each is named by its commit.
 | 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in run 019 |
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017 and 019 |
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in run 019 |
-| 1.3 | not released | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 and 019) | **not signed off**: the routed layout misses setup at SS by 35.0 ps and keeps one router marker (run 019) |
+| 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps (`tb/pending`) |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
 constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
@@ -59,62 +59,62 @@ sign-off command with `signoff/procyon_tile_1125.toml`, and the grade's own
 final checks (`doc/specification.rst` section 13). Release 1.3 is built by
 `make compact-signoff`: release 1.1's patched sources copied to
 `build/compact/src/`, synthesis at 941 ps with release 1.0's constraints,
-the compact outline and floorplan, the grade's clock tree script, the
-compact tile's global route and ECO stages, its views, the sign-off command
+the compact outline and floorplan, the compact tile's own clock tree
+script, global route, ECO and clean-up stages, its views, the sign-off command
 with `signoff/procyon_tile_compact.toml`, and its own final checks
 (`doc/specification.rst` section 14).
 
 ### Release 1.3
 
-Release 1.3, the compact tile, is **not signed off**, and no commit is
-named as its release. Its trial (run 018) closed the floorplan question:
-after two floorplans whose global routes overflowed beside the east
-reorder macro (221 and 156), floorplan B with a placement density of 0.55
-and lower global-route adjustments on M4 to M7 placed with +48.0 ps at SS
-and routed globally with no overflow. Its first full flow (run 019, a clean
-clone beside the locked folder, moved forward from 71ecf92 to c9ce9dd)
-reached GDS, but the final stage's own figures read:
+Release 1.3, the compact tile, is signed off by the sign-off command
+(**SIGNOFF PASS**, with `--record` and with `--release`, run 020) at the
+release commit named in the table above and in `runs/020_release_1_3.rst`.
+One own target stays open: the clock tree's register spread at SS is
+112.0 ps against the specification's 110 ps (section 14.6), which
+`make compact-final-checks` fails, and which stands in `tb/pending` as
+`compact_clock_spread`.
 
-    6_final  setup -35.0  tns -120.1  hold ss 22.0  ff 3.2  cells 65113  slvt 19.9%  area 8654.7
+The trial (run 018) settled the floorplan: floorplan B (the outer bank
+pairs flush with the core's west and east edges, the reorder macros over
+the inner channels) with a placement density of 0.55 and global-route
+adjustments of 0.15 on M4 to M7 placed with +48.0 ps at SS and routed
+globally with no overflow. The first full flow (run 019) missed setup by
+35.0 ps and kept one router marker. Run 020, in a clean clone beside the
+locked folder with an empty build folder, added keep-out rows along the
+macros' north and south edges, the compact tile's own tree script (gate
+feed buffered by the tree builder, clones of a gate for far gated
+registers, gates balanced both ways) and hold repair with a setup margin,
+and later a regroup by place of the routed clock ECO's leaf splits; its
+second pass of the ECO stages gave the signed-off layout.
 
-The worst path runs from `schedule/phase_next[2]` to
-`operand_network/select[16]` through three HB4 hold buffers (313 ps) that
-the first ECO stage put on the select cones of the operand network, after
-its clock edits split a leaf of the network's gated tree for slew. The
-detailed route also keeps one marker that sixty iterations of each route
-and a clean-up stage only moved: an M3 line end 13 nm from the top edge of
-bank 4 at x = 125.1 um. The first ECO stage had stopped three times on
-DRT-1231 before its access points were renewed. A sign-off run on that
-layout (stopped at the end of the session) failed `slack`, `clocks`,
-`routing` and `rebuilt` (no views are committed) and passed the 26 checks
-that reported besides, `frozen`, `equiv`, `ir`, `drc`, `lvs` and
-`mutants` among them. Every miss stands in `tb/pending` with its figure
-and cause.
-
-The figures measured so far are given below beside release 1.1's.
-
-| Target (block implementation specification) | Compact tile, run 019 | Release 1.1 at 941 ps | Source |
+| Target (block implementation specification) | Compact tile, run 020 | Release 1.1 at 941 ps | Source |
 |---|---|---|---|
-| Outline: core 216.00 x 108.00 um, die at most 24,032.6 um², 60% starting utilization | die 218.16 x 110.16 um (24,032.5 um²), 60.0% start; floorplan check and its three rejects pass | 31,389.6 um², 45.7% | own `make compact-floorplan-check`, `doc/specification.rst` 14.2 |
+| Outline: core 216.00 x 108.00 um, die at most 24,032.6 um², 60% starting utilization | die 218.16 x 110.16 um (24,032.5 um²), 60.0% start, 63.6% placed; floorplan check and its three rejects pass | 31,389.6 um², 45.7% | sign-off `goals`, own `make compact-floorplan-check` |
 | Trial placed timing at SS within about 5% of the period | +48.0 ps with an ideal clock (floorplan B, trial C) | \- | run 018 |
-| Global route with no overflow | 0 (trial C and the full flow) | 0 | run 018, run 019 |
-| Clock 1.0625 GHz (941 ps) in `func` | **-35.0 ps** at SS, TNS -120.1 ps (flow's figure on the extracted final layout) | +43.4 ps | `6_final` stage report |
-| Hold at SS and FF, 8 ps uncertainty | +22.0 ps at SS, +3.2 at FF (flow's figure) | +13.3, +5.1 | `6_final` stage report |
-| SLVT at most 32% of cells | 19.9% | 21.2% | `6_final` stage report |
-| DRC and LVS clean | deck: 0 markers on the 53 windows of 264 it drew; LVS 7 of 7; but one router marker (M3 spacing to bank 4's obstruction), which `routing` fails | 0 markers, LVS 7 of 7 | sign-off `drc`, `lvs`, `routing` |
-| Clock tree at SS: latest insertion at most 330 ps, spread at most 110 ps (section 14.6) | **353.2 ps, 142.6 ps** (210.6 to 353.2 ps) | 367.3 ps, 135.4 ps | own `make compact-final-checks` |
-| Cells, hold buffers | 65,113 cells, 1,212 hold buffers | 64,882, 813 | own `make compact-final-checks` |
+| Global route with no overflow | 0 (trial C, runs 019 and 020) | 0 | runs 018 to 020 |
+| Clock 1.0625 GHz (941 ps): setup in `func` at SS, TT, FF | +8.0, +186.3, +251.9 ps | +43.4 ps at SS | sign-off `slack` |
+| Setup in `shift` (4 ns) at SS, TT, FF | +1,895.9, +2,020.3, +2,085.9 ps | passes | sign-off `slack` |
+| Hold in both modes at SS, TT, FF (8 ps uncertainty) | +8.3, +9.3, +5.0 ps | +13.3, +5.1 (SS, FF) | sign-off `slack` |
+| SLVT at most 32% of cells | 19.9% | 21.2% | own `make compact-final-checks` |
+| IR drop at most 3% per rail | VDD 2.23%, VSS 2.36% | passes | sign-off `ir` |
+| Signals on M2 to M7; DRC and LVS clean | no router marker; deck clean on its drawn windows; LVS 7 of 7 | same | sign-off `routing`, `drc`, `lvs` |
+| Clock tree at SS: latest insertion at most 330 ps, spread at most 110 ps (section 14.6) | 317.7 ps, **112.0 ps** (205.7 to 317.7 ps) | 367.3 ps, 135.4 ps | own `make compact-final-checks` |
+| Clock pins' slew at TT at most 60 ps | 34.1 ps | 56.3 ps | sign-off `clocks` |
+| Cells, hold buffers | 65,010 cells, 1,115 hold buffers | 64,882, 813 | own `make compact-final-checks` |
+| Power at TT (bench workload) | 101.8 mW, 72.0 of them the macros' stated power | \- | sign-off `power` |
 | Scan: 16 chains flushed, chain ends free-running | flush passes, 32 chain ends judged; rejects fail | passes | own `make compact-final-checks` |
-| Sign-off (partial, stopped) | `slack`, `clocks`, `routing`, `rebuilt` fail; `frozen`, `equiv`, `ir`, `drc`, `lvs`, `mutants`, `rtl` and 19 more pass | SIGNOFF PASS | `signoff run signoff/procyon_tile_compact.toml` |
+| Throughput goal `ii1_iters_per_cycle` | 1.0 | 1.0 | sign-off `goals` |
+| Sign-off | **SIGNOFF PASS**, 30 passed (antenna, levels, faults and record not applicable with `--record`), then with `--release` | SIGNOFF PASS | `make compact-signoff`, `signoff run signoff/procyon_tile_compact.toml --release` |
 
-These figures come from the clean clone of run 019 at commit c9ce9dd; the
+The sign-off figures come from the `--record` run on the clean clone of
+run 020 at commit abd476b, whose layout the release commit keeps; the
 documents and records that followed change no stage input.
 
 ![The compact tile](doc/images/procyon_tile_compact.png)
 
-The compact tile's first final layout (run 019, not signed off, `make
-compact-image`), drawn as the overview above: the outer bank pairs at the
-core's west and east edges and the reorder macros over the inner channels.
+The compact tile's signed-off layout (run 020, `make compact-image`),
+drawn as the overview above: the outer bank pairs at the core's west and
+east edges and the reorder macros over the inner channels.
 
 ### Release 1.2
 
@@ -304,25 +304,26 @@ Closed in release 1.3: the compact tile's sources and generated
 holds the die, the core and the utilization and rejects three damaged
 copies (C2); the trial before any tree with three recorded floorplans and
 settings, the last with no global-route overflow (run 018, C1); floorplan
-B with the outer bank pairs at the core edges and the reorder macros over
-the inner channels, and the placement and global-route settings that
-cleared the overflow (`doc/specification.rst` section 14); the grade's
-tree script on the new outline with targets derived before the run; the
-compact tile's own global route and ECO stages; its sign-off
-configuration with `[frozen]` on ports and pin order; the integration
-notes with its outline and pin table (C3, `doc/integration.rst` section
-12); the review rows C1 to C3; CI with the compact tile's flow through
-placement, its early sign-off and floorplan checks.
+B and its placement and global-route settings, with keep-out rows along
+the macros' edges (`doc/specification.rst` section 14); the compact
+tile's own tree script and routed clock ECO regroup, with targets derived
+before the run; its own global route, ECO and clean-up stages; setup and
+hold at SS, TT and FF in both modes, IR, DRC, LVS and routing as signed
+off; its views (`compact/lef/`, `compact/lib/`) with the model, LEF and
+SDC checks and their rejects; its sign-off configuration with `[frozen]`
+on ports and pin order; the integration notes with its outline, pin
+table and mean clock arrival (C3, `doc/integration.rst` section 12); the
+review rows C1 to C3; CI with the compact tile's flow through placement,
+its early sign-off and floorplan checks; SIGNOFF PASS with `--record` and
+`--release` (run 020).
 
-Open in release 1.3 (`tb/pending`, run 019): setup at SS (-35.0 ps on the
-first final layout) and the tree targets, both caused by late gated
-branches of the operand network and slot 4 and by the first ECO stage's
-hold buffers on the network's select cones; the router marker at bank 4's
-top edge, which needs a placement keep-out beside the banks' north edges or
-an ECO that moves the cells there; the views, the record and the release
-run, which wait for a signed-off layout. The compact floorplan, trial and
-settings are not in doubt: the global route has no overflow and the
-placed timing keeps +48.0 ps.
+Open in release 1.3 (`tb/pending`, run 020): the register spread at SS,
+112.0 ps against the 110 ps target of the specification (latest 317.7 ps,
+within its 330 ps target). The latest registers are four of address
+generator 3 that the routed ECO's regrouped leaf split hangs on a buffer
+48 um from its parent net's driver; the regrouped split should take its
+driver from the nearest parent-level net. On the first final layout of
+run 020, before the regroup, the same tree read 102.6 ps.
 
 Open, and weaknesses found along the way:
 
