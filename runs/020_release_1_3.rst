@@ -286,6 +286,25 @@ the integration notes (section 12.2, 45 rows) was compared with the
 committed LEF by a short script outside the repository: every first and
 last pin position equals the LEF's.
 
+Release run
+-----------
+
+With the recorded figures committed (3c8668d), the same clone ran the
+sign-off command for the release:
+
+.. code-block:: text
+
+   signoff run signoff/procyon_tile_compact.toml --release -j 10 --out build/signoff_compact_release
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS procyon_tile_compact: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.3 is therefore commit abd476b (layout, views and open items)
+with the ``runs/signoff.csv`` of 3c8668d, as release 1.1 was named. The
+build folder of this clone started empty at 93867f8 and was carried
+forward through the commits listed above; every stage from synthesis to
+GDS ran in it, the ECO stages and final stage twice. No clone of the
+release commit was built from an empty folder again in this session.
+
 Not checked
 -----------
 
@@ -313,3 +332,25 @@ the grade's synthesis, did run again, because ``tb/pending`` (present at
 a0e9924, absent at 205d597) lies under ``tb/``, whose every file their
 source hash covers; the grade's synthesis database came out
 byte-identical, so no later stage followed.
+
+The same clone was then moved to 0d5f264, where ``tb/pending`` is absent
+again and the later commits change no input of the three releases (only
+the compact tile's files, a make variable of ``mk/views.mk`` whose default
+is release 1.0's damaged abstract, ``tb/pending``, the documents and the
+records), and ran the three again:
+
+.. code-block:: text
+
+   make signoff THREADS=3          SIGNOFF PASS procyon_tile: 31 passed; not applicable: frozen, antenna, levels
+   make eco1-signoff THREADS=3     SIGNOFF PASS procyon_tile_eco1: 31 passed; not applicable: antenna, levels, faults
+   make g1125-signoff THREADS=3    SIGNOFF PASS procyon_tile_1125: 31 passed; not applicable: antenna, levels, faults
+
+``record`` passed in each (16 of 16), the makes ended without error, and
+again no layout stage ran.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 3c8668d with an empty home folder passed
+in 1,339 s (22 min 19 s), at low priority beside the release sign-off
+runs.

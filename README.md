@@ -39,9 +39,9 @@ so each is named by its commit.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in run 019 |
-| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017 and 019 |
-| 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in run 019 |
+| 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in runs 019 and 020 |
+| 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017, 019 and 020 |
+| 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in runs 019 and 020 |
 | 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps (`tb/pending`) |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
@@ -106,9 +106,13 @@ second pass of the ECO stages gave the signed-off layout.
 | Throughput goal `ii1_iters_per_cycle` | 1.0 | 1.0 | sign-off `goals` |
 | Sign-off | **SIGNOFF PASS**, 30 passed (antenna, levels, faults and record not applicable with `--record`), then with `--release` | SIGNOFF PASS | `make compact-signoff`, `signoff run signoff/procyon_tile_compact.toml --release` |
 
-The sign-off figures come from the `--record` run on the clean clone of
-run 020 at commit abd476b, whose layout the release commit keeps; the
-documents and records that followed change no stage input.
+The sign-off figures come from the `--record` run on the clone of run 020
+at commit abd476b; `--release` then passed at 3c8668d (31 passed, record
+16 of 16). That clone's build folder started empty at 93867f8 and was
+carried forward through the commits of run 020, so every stage ran in
+it, but no clone of the release commit itself was built again from an
+empty folder. The documents and records that followed change no stage
+input.
 
 ![The compact tile](doc/images/procyon_tile_compact.png)
 
@@ -327,6 +331,26 @@ run 020, before the regroup, the same tree read 102.6 ps.
 
 Open, and weaknesses found along the way:
 
+- The compact tile's register spread at SS is 112.0 ps against its
+  110 ps target: the routed ECO's regrouped leaf split hangs four
+  registers of address generator 3 on a buffer 48 um from the driver of
+  the leaf's parent net (run 020). The tree stage itself left 102.6 ps.
+- The compact tile's operand network gate stays about 20 ps after the
+  free-running mean on the routed tree (291.7 against 271.8 ps): moving it
+  one level up its feed overshoots by 30 ps, and the gate loop keeps no
+  step that leaves a gate further from the mean.
+- The compact tile's gate loop and band balance judge placement
+  estimates; the first reading after the clones are placed came about
+  50 ps late for the bands and was corrected by the next estimate, so the
+  north band's delay buffer rests on a second reading only.
+- `tb/pending` lies under `tb/`, whose files the source copies of
+  releases 1.1 to 1.3 hash, so adding or removing an open item reruns
+  their source copies and synthesis (byte-identical databases, no later
+  stage).
+- `make compact-signoff` rebuilds any stage whose inputs changed while it
+  runs, in its own final checks: in run 020 it began an ECO stage beside
+  one that `make compact` had begun, and one of the two was killed for
+  memory. Run one make at a time in a build folder.
 - The grade's worst setup path at SS keeps 7.0 ps, from address generator
   2 in the centre band to a request register of bank 0 in the west bank
   band, and its clock spread meets the 100 ps target by 0.3 ps. The bank
@@ -406,9 +430,10 @@ checks (the grade's and the compact tile's with their fixed outlines, each
 with its rejected copies). The compact tile's bench is left out of CI: its
 run list is the locked one of release 1.1, on a copy of release 1.1's
 patched sources at release 1.1's period, which `make eco1-lock-bench`
-already runs in CI. On this machine `.ci/run` took 29 min 47 s from a clean
-clone with an empty HOME at 4555bab, at low priority beside the release
-runs of run 019 (two flows took 14 min 46 s unloaded in run 017). Other
+already runs in CI. On this machine `.ci/run` took 22 min 19 s from a clean
+clone with an empty HOME at 3c8668d, at low priority beside the release
+sign-off runs of run 020 (29 min 47 s at 4555bab in run 019; two flows
+took 14 min 46 s unloaded in run 017). Other
 targets:
 
 | Target | What it does |
