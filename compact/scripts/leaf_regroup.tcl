@@ -15,7 +15,14 @@
 # Here each split leaf's sinks, those left on it and those moved, are cut
 # in two groups by place (two-means, started from the two sinks farthest
 # apart). The group nearer the leaf's buffer stays on it, and the other
-# moves to the split's buffer, placed at that group's centre.
+# moves to the split's buffer.
+#
+# The split's buffer is placed beside the pin of its parent net nearest to
+# that group, and drives the wire out to the group itself. Placed at the
+# group's centre, as in run 020, it hung a branch of about 35 um on the
+# parent net, and the four registers of address generator 3 that it
+# clocked were the latest of the tile at 317.7 ps (SS), which put the
+# register spread at 112.0 ps against its 110 ps target.
 
 # Before the clock ECO: the leaf net of every clock sink, by sink.
 proc leaf_snapshot {} {
@@ -150,11 +157,25 @@ proc leaf_regroup {before} {
                 $iterm connect $split
             }
         }
-        lassign [regroup_centre [lmap iterm $away {regroup_at $iterm}]] x y
+        set centre [regroup_centre [lmap iterm $away {regroup_at $iterm}]]
+        set parent [[$inst findITerm A] getNet]
+        set anchor {}
+        set reach  0
+        foreach iterm [$parent getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set at [regroup_at $iterm]
+            set distance [regroup_distance $at $centre]
+            if {![llength $anchor] || $distance < $reach} {
+                set anchor $at
+                set reach  $distance
+            }
+        }
+        lassign $anchor x y
         $inst setLocation [expr {round($x) - [[$inst getMaster] getWidth] / 2}] [expr {round($y)}]
         $inst setPlacementStatus PLACED
-        puts [format "leaf regroup: %s keeps %d sinks, %s takes %d at (%.1f, %.1f) um" [$leaf getName] \
-            [llength $stay] [$inst getName] [llength $away] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        puts [format "leaf regroup: %s keeps %d sinks, %s takes %d at (%.1f, %.1f) um, %.1f um from them" \
+            [$leaf getName] [llength $stay] [$inst getName] [llength $away] [expr {$x / $dbu}] \
+            [expr {$y / $dbu}] [expr {$reach / $dbu}]]
         incr count
     }
     puts "leaf splits regrouped: $count"
