@@ -1331,33 +1331,41 @@ the macro pins.
 
 The compact tile's clock tree, as the project's clock script measures it
 on the extracted final layout (``make compact-final-checks``), is given
-below for the first layout (run 019, the grade's tree script) and for the
-signed-off layout of run 020 (the compact tile's own tree script), beside
-release 1.0's (run 014) and release 1.2's (run 017).
+below for the first layout (run 019, the grade's tree script), for the
+signed-off layout of run 020 (the compact tile's own tree script) and for
+its rebuild from an empty build folder (run 021), beside release 1.0's
+(run 014) and release 1.2's (run 017).
 
-=============================  ===========  ===========  ===========  ===========  ========
-Figure at SS                   Release 1.0  Release 1.2  Compact      Compact      Target
-                                                         (019)        (020)
-=============================  ===========  ===========  ===========  ===========  ========
-Earliest register insertion    231.6 ps     204.8 ps     210.6 ps     205.7 ps     \-
-Latest register insertion      354.7 ps     304.5 ps     353.2 ps     317.7 ps     330 ps
-Register spread                123.1 ps     99.7 ps      142.6 ps     112.0 ps     110 ps
-Macro clock pins               199.2 to     196.9 to     197.0 to     199.7 to     \-
-                               267.4 ps     262.1 ps     250.0 ps     250.5 ps
-Hold buffers                   800          1,150        1,212        1,115        \-
-=============================  ===========  ===========  ===========  ===========  ========
+=============================  ===========  ===========  ===========  ===========  ===========  ========
+Figure at SS                   Release 1.0  Release 1.2  Compact      Compact      Compact      Target
+                                                         (019)        (020)        (021)
+=============================  ===========  ===========  ===========  ===========  ===========  ========
+Earliest register insertion    231.6 ps     204.8 ps     210.6 ps     205.7 ps     205.9 ps     \-
+Latest register insertion      354.7 ps     304.5 ps     353.2 ps     317.7 ps     328.9 ps     330 ps
+Register spread                123.1 ps     99.7 ps      142.6 ps     112.0 ps     123.0 ps     110 ps
+Macro clock pins               199.2 to     196.9 to     197.0 to     199.7 to     199.6 to     \-
+                               267.4 ps     262.1 ps     250.0 ps     250.5 ps     250.8 ps
+Hold buffers                   800          1,150        1,212        1,115        1,114        \-
+=============================  ===========  ===========  ===========  ===========  ===========  ========
 
 In run 020 the latest insertion meets its target with 12.3 ps to spare,
 and the spread misses its target by 2.0 ps. The tree stage itself was
 within both: on the first final layout of run 020, with release 1.0's leaf
 split in the ECO, the same tree read 308.3 ps and 102.6 ps. The latest
-registers are four of address generator 3, which the ECO's regrouped leaf
-split (section 14.8) hangs on a buffer 48 um from the driver of the
+registers were four of address generator 3, which the ECO's regrouped leaf
+split then hung on a buffer at their centre, on a 35 um branch of the
 leaf's parent net. Routed, the gated branches' means lay between 246.3 ps
 (address generator 3) and 291.7 ps (the operand network) and the
 free-running bands' between 251.8 and 283.6 ps, against 246 to 334 ps for
-the gates in run 019. The miss stands as an open item; the regrouped split
-should take its driver from the parent-level net nearest its group.
+the gates in run 019.
+
+Run 021 built the same tree with the regrouped split's buffer beside its
+parent net's pin (section 14.8), which took those four registers to
+279 ps. Its global route differed from run 020's, with the same inputs,
+and the operand network's registers came to 303.5 ps mean, with seven
+leaves below one second-level buffer, whose net spans 61 um, at 315.8 to
+328.9 ps. The spread target stays open: the tree is balanced on placement
+estimates, and no stage rebalances it once it is routed.
 
 14.8 Routed clock ECO
 ---------------------
@@ -1372,5 +1380,11 @@ reached 94.0 ps of clock slew at TT, over sign-off's 60 ps. The compact
 ECO keeps release 1.0's rules and regroups each split by place afterwards:
 the sinks of the leaf and of its split are cut in two groups by two-means,
 started from the two sinks farthest apart; the group nearer the leaf's
-buffer stays on it, and the split's buffer moves to the centre of the
-other group. Port-register taps are unchanged.
+buffer stays on it, and the other group moves to the split's buffer. That
+buffer is placed beside the pin of the leaf's parent net nearest to its
+group and drives the wire out to the group. Placed at the group's centre
+(run 020), it hung a branch of about 35 um on the parent net, and the four
+registers of address generator 3 that it clocked were the tile's latest at
+317.7 ps. Placed beside the parent net's pin (run 021), the same four read
+278.7 to 279.0 ps after the first ECO stage. Port-register taps are
+unchanged.

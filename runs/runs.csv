@@ -42,3 +42,4 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020_release_1_3,clean clone moved to 26305bd (own tree script),5_2_droute (no router marker),-0.8,-1.1,-0.9,0,0,8630.8,64920
 020_release_1_3,clean clone at 6582bed (views of the first final layout),6_final signoff FAIL (clocks: 94.0 ps clock slew at TT after the ECO's leaf split),+6.2,0,+5.1,0,0,8638.4,65005
 020_release_1_3,clean clone moved to abd476b (leaf splits regrouped; second ECO pass),6_final signoff PASS (--record; own clock spread 112.0 ps over its 110 ps target),+8.0,0,+5.0,0,0,8639.0,65010
+021_compact_rebuild,clean clone of 863fc71 with an empty build folder,6_final signoff FAIL (rebuilt: the committed views are release 1.3's; own clock spread 123.0 ps over its 110 ps target),+5.7,0,+6.4,0,0,8638.2,65002

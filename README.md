@@ -42,7 +42,7 @@ so each is named by its commit.
 | 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in runs 019 and 020 |
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017, 019 and 020 |
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in runs 019 and 020 |
-| 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps (`tb/pending`) |
+| 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps, and a rebuild on the present machine gives another layout (run 021, `tb/pending`) |
 
 Release 1.0 is built by `make signoff`, and its RTL, scripts and
 constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
@@ -73,6 +73,20 @@ One own target stays open: the clock tree's register spread at SS is
 112.0 ps against the specification's 110 ps (section 14.6), which
 `make compact-final-checks` fails, and which stands in `tb/pending` as
 `compact_clock_spread`.
+
+Run 021 (`runs/021_compact_rebuild.rst`) built the compact tile from an
+empty build folder at 863fc71, which places the regrouped leaf split's
+buffer beside its parent net's pin. Two such builds on this machine gave
+byte-identical routed databases, but the global route differed from run
+020's with the same inputs, and every later stage with it. The rebuild
+passed every sign-off check but `rebuilt` (the committed views are
+release 1.3's), with setup +5.7 ps at SS and hold +6.4 ps at FF, and its
+own final checks but the clock spread: the regrouped split's registers
+came to 279 ps, but seven leaves of the operand network reached 328.9 ps,
+a spread of 123.0 ps. Release 1.3 therefore stays run 020's layout at
+abd476b, and `tb/pending` lists the rebuild as `compact_rebuild`. The
+views under `compact/` are release 1.3's, so `make compact-signoff` on a
+build made here fails `rebuilt`.
 
 The trial (run 018) settled the floorplan: floorplan B (the outer bank
 pairs flush with the core's west and east edges, the reorder macros over
@@ -321,20 +335,29 @@ review rows C1 to C3; CI with the compact tile's flow through placement,
 its early sign-off and floorplan checks; SIGNOFF PASS with `--record` and
 `--release` (run 020).
 
-Open in release 1.3 (`tb/pending`, run 020): the register spread at SS,
-112.0 ps against the 110 ps target of the specification (latest 317.7 ps,
-within its 330 ps target). The latest registers are four of address
-generator 3 that the routed ECO's regrouped leaf split hangs on a buffer
-48 um from its parent net's driver; the regrouped split should take its
-driver from the nearest parent-level net. On the first final layout of
-run 020, before the regroup, the same tree read 102.6 ps.
+Open in release 1.3 (`tb/pending`, runs 020 and 021): the register
+spread at SS, 112.0 ps against the 110 ps target of the specification
+(latest 317.7 ps, within its 330 ps target). On release 1.3's layout the
+latest registers are four of address generator 3 that the routed ECO's
+regrouped leaf split hung on a 35 um branch of its parent net; the split's
+buffer now stands beside the parent net's pin (863fc71). On the first
+final layout of run 020, before the regroup, the same tree read 102.6 ps.
+A rebuild on the present machine (run 021) routes differently from run
+020 and reads 123.0 ps, with the operand network's late leaves last: the
+tree needs a rebalance on the routed layout, which no stage does yet.
 
 Open, and weaknesses found along the way:
 
 - The compact tile's register spread at SS is 112.0 ps against its
-  110 ps target: the routed ECO's regrouped leaf split hangs four
-  registers of address generator 3 on a buffer 48 um from the driver of
-  the leaf's parent net (run 020). The tree stage itself left 102.6 ps.
+  110 ps target on release 1.3 (run 020), and 123.0 ps on a rebuild
+  (run 021). The tree is balanced on placement estimates, and a routed
+  second-level net of the operand network's gate (61 um, eight leaf
+  buffers) left seven of its leaves up to 25 ps after the gate's mean.
+- A build from an empty folder on the present machine does not repeat
+  release 1.3's layout: the global route of run 021 differs from run
+  020's with the same inputs (574,900 against 574,912 um). Two builds
+  here repeat each other exactly. Whether releases 1.0 to 1.2 repeat here
+  was not checked.
 - The compact tile's operand network gate stays about 20 ps after the
   free-running mean on the routed tree (291.7 against 271.8 ps): moving it
   one level up its feed overshoots by 30 ps, and the gate loop keeps no
