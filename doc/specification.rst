@@ -1363,9 +1363,10 @@ Run 021 built the same tree with the regrouped split's buffer beside its
 parent net's pin (section 14.8), which took those four registers to
 279 ps. Its global route differed from run 020's, with the same inputs,
 and the operand network's registers came to 303.5 ps mean, with seven
-leaves below one second-level buffer, whose net spans 61 um, at 315.8 to
-328.9 ps. The spread target stays open: the tree is balanced on placement
-estimates, and no stage rebalances it once it is routed.
+leaves below one second-level buffer at 315.8 to 328.9 ps. That buffer's
+routed net (19.3 fF of wire, eight leaf buffers) gave its loads 76 to
+97 ps of slew at SS, which the routed clock ECO does not judge, since it
+splits only leaves. The spread target stays open.
 
 14.8 Routed clock ECO
 ---------------------

@@ -87,10 +87,21 @@ buffers, at 248.8 ps on its output:
 
 The operand network's registers read 303.5 ps mean on the final layout
 (288.1 to 328.9 ps), against 291.7 ps in run 020; the gate's output is at
-181.7 ps and its first buffer's at 212.8 ps. The own final checks measured
-the register spread given in the table below. The tree
-is balanced on placement estimates, and nothing rebalances it once it is
-routed, so a different global route moved this branch by some 30 ps.
+181.7 ps and its first buffer's at 212.8 ps. The second-level net is the
+cause. Its sibling with nine leaf buffers over a similar span carries
+11.9 fF of wire, and its leaf buffers see 40 to 56 ps of slew at SS; this
+one carries 19.3 fF, and its leaf buffers see 76 to 97 ps:
+
+.. code-block:: text
+
+   clknet_2_0__leaf_operand_network/gated_clk   wire 19.34 fF, driver at (142.4, 87.2) um, 248.8 ps
+     clkbuf_leaf_11/A  (125.0, 108.0) um   279.1 ps   slew 97.3 ps
+     clkbuf_leaf_4/A   (112.6, 91.0) um    277.1 ps   slew 92.6 ps
+     clkbuf_leaf_1/A   (130.1, 80.2) um    270.2 ps   slew 76.2 ps
+
+Release 1.0's clock ECO judges the slew of leaves only, that is, of nets
+that drive registers, so it left this net as it was. The own final checks
+measured the register spread given in the table below.
 
 Sign-off
 --------

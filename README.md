@@ -83,7 +83,8 @@ passed every sign-off check but `rebuilt` (the committed views are
 release 1.3's), with setup +5.7 ps at SS and hold +6.4 ps at FF, and its
 own final checks but the clock spread: the regrouped split's registers
 came to 279 ps, but seven leaves of the operand network reached 328.9 ps,
-a spread of 123.0 ps. Release 1.3 therefore stays run 020's layout at
+a spread of 123.0 ps, below one second-level net that reaches its leaf
+buffers at up to 97 ps of slew at SS. Release 1.3 therefore stays run 020's layout at
 abd476b, and `tb/pending` lists the rebuild as `compact_rebuild`. The
 views under `compact/` are release 1.3's, so `make compact-signoff` on a
 build made here fails `rebuilt`.
@@ -343,16 +344,18 @@ regrouped leaf split hung on a 35 um branch of its parent net; the split's
 buffer now stands beside the parent net's pin (863fc71). On the first
 final layout of run 020, before the regroup, the same tree read 102.6 ps.
 A rebuild on the present machine (run 021) routes differently from run
-020 and reads 123.0 ps, with the operand network's late leaves last: the
-tree needs a rebalance on the routed layout, which no stage does yet.
+020 and reads 123.0 ps, with the operand network's late leaves last. Their
+second-level net reaches its leaf buffers at up to 97 ps of slew at SS,
+and the routed clock ECO splits only leaves, not such inner nets.
 
 Open, and weaknesses found along the way:
 
 - The compact tile's register spread at SS is 112.0 ps against its
   110 ps target on release 1.3 (run 020), and 123.0 ps on a rebuild
   (run 021). The tree is balanced on placement estimates, and a routed
-  second-level net of the operand network's gate (61 um, eight leaf
-  buffers) left seven of its leaves up to 25 ps after the gate's mean.
+  second-level net of the operand network's gate (19.3 fF of wire, eight
+  leaf buffers at up to 97 ps of slew) left seven of its leaves up to
+  25 ps after the gate's mean. The routed clock ECO judges leaves only.
 - A build from an empty folder on the present machine does not repeat
   release 1.3's layout: the global route of run 021 differs from run
   020's with the same inputs (574,900 against 574,912 um). Two builds
