@@ -76,16 +76,17 @@ One own target stays open: the clock tree's register spread at SS is
 
 Run 021 (`runs/021_compact_rebuild.rst`) built the compact tile from an
 empty build folder at 863fc71, which places the regrouped leaf split's
-buffer beside its parent net's pin. Two such builds on this machine gave
-byte-identical routed databases, but the global route differed from run
-020's with the same inputs, and every later stage with it. The rebuild
+buffer beside its parent net's pin. A second build from an empty folder,
+at 5f84140, gave a byte-identical routed database, but the global route
+of both differed from run 020's with the same inputs, and every later
+stage with it. The rebuild
 passed every sign-off check but `rebuilt` (the committed views are
 release 1.3's), with setup +5.7 ps at SS and hold +6.4 ps at FF, and its
 own final checks but the clock spread: the regrouped split's registers
 came to 279 ps, but seven leaves of the operand network reached 328.9 ps,
 a spread of 123.0 ps, below one second-level net that reaches its leaf
-buffers at up to 97 ps of slew at SS. Release 1.3 therefore stays run 020's layout at
-abd476b, and `tb/pending` lists the rebuild as `compact_rebuild`. The
+buffers at up to 97 ps of slew at SS. Release 1.3 therefore stays run
+020's layout at abd476b, and `tb/pending` lists the rebuild as `compact_rebuild`. The
 views under `compact/` are release 1.3's, so `make compact-signoff` on a
 build made here fails `rebuilt`.
 
