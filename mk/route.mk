@@ -4,6 +4,8 @@
 # ==========================================================================
 
 FINAL_BUILD  := build/final
+# The layout that is signed off: release 1.0's with ECO 2 (mk/eco/eco2.mk).
+SIGNED_BUILD := build/eco2/base/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_OUT  := build/signoff/procyon_tile
 
@@ -108,8 +110,8 @@ overview-image: $(IMAGE_GDS) scripts/layout_gds_image.py
 
 # ---------------------------------------------------------------- own checks
 
-final-figures: $(FINAL_BUILD)/6_final.odb
-	DATABASE=$(FINAL_BUILD)/6_final.odb SPEF=$(FINAL_BUILD)/6_final.spef \
+final-figures: $(SIGNED_BUILD)/6_final.odb
+	DATABASE=$(SIGNED_BUILD)/6_final.odb SPEF=$(SIGNED_BUILD)/6_final.spef \
 	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_final.log
 
 # A copy with every LVT cell swapped to SLVT, which the check must reject.
@@ -121,7 +123,7 @@ final-figures-rejects: $(FLOW_BUILD)/damaged_slvt.odb
 	    $(OPENROAD) scripts/check_final.tcl > $(FLOW_BUILD)/logs/check_final_damaged.log 2>&1
 	grep -q "FAIL: SLVT share" $(FLOW_BUILD)/logs/check_final_damaged.log
 
-final-floorplan: $(FINAL_BUILD)/6_final.odb
+final-floorplan: $(SIGNED_BUILD)/6_final.odb
 	timeout 10m openroad -python scripts/check_floorplan.py --chains $< 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan_final.log
 
 # A copy whose chain 0 starts under a unit clock gate, which the check must
@@ -133,11 +135,11 @@ final-floorplan-rejects: $(FLOW_BUILD)/damaged_chain.odb
 	! timeout 10m openroad -python scripts/check_floorplan.py --chains $< > $(FLOW_BUILD)/logs/check_floorplan_damaged_chain.log 2>&1
 	grep -q "chain 0 starts on .*, under g_slot" $(FLOW_BUILD)/logs/check_floorplan_damaged_chain.log
 
-scan-flush: $(FINAL_BUILD)/6_final.v
+scan-flush: $(SIGNED_BUILD)/6_final.v
 	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $<
 
 # Passes only when the flush rejects a copy with one chain cut.
-scan-flush-broken: $(FINAL_BUILD)/6_final.v
+scan-flush-broken: $(SIGNED_BUILD)/6_final.v
 	@mkdir -p build/scan
 	! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $< --damaged > build/scan/damaged.log 2>&1
 	grep -q "SCAN FAIL" build/scan/damaged.log
@@ -150,7 +152,7 @@ final-checks: final-figures final-figures-rejects final-floorplan final-floorpla
 # Every check runs even when an earlier one fails, and the target fails if
 # any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_BUILD)/6_final.gds
+signoff: $(SIGNED_BUILD)/6_final.gds
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff_procyon_tile.log || failed=1; \
 	$(MAKE) --no-print-directory -k final-checks || failed=1; \

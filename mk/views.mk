@@ -3,10 +3,10 @@
 # Hand-off views of the tile and their model check
 # ==========================================================================
 
-# The views read a finished build, build/final by default. Another build is
-# named by VIEWS_SOURCE, not FINAL_BUILD, which would move the flow's own
-# final targets along with it.
-VIEWS_SOURCE  ?= $(FINAL_BUILD)
+# The views read the signed-off layout by default. Another build is named
+# by VIEWS_SOURCE, not SIGNED_BUILD, which would move the own final checks
+# along with it.
+VIEWS_SOURCE  ?= $(SIGNED_BUILD)
 VIEWS_BUILD   ?= build/views
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF

@@ -7,6 +7,8 @@ COMPACT_BUILD     := build/compact
 COMPACT_SRC       := $(COMPACT_BUILD)/src
 COMPACT_FLOW      := $(COMPACT_BUILD)/flow
 COMPACT_FINAL     := $(COMPACT_BUILD)/final
+# The layout that is signed off: the compact tile's with ECO 2 (mk/eco/eco2.mk).
+COMPACT_SIGNED    := build/eco2/compact/final
 COMPACT_RUN       := $(COMPACT_BUILD)/run
 COMPACT_PERIOD_NS := 0.941
 COMPACT_TOML      := signoff/procyon_tile_compact.toml
@@ -218,12 +220,12 @@ compact-early: $(COMPACT_FLOW)/3_2_repair.odb $(COMPACT_SRC)/design.json
 # The compact tile's views go to a build folder of their own, from release
 # 1.0's constraints at 941 ps, and are committed under compact/.
 COMPACT_VIEWS      := $(COMPACT_BUILD)/views
-COMPACT_VIEWS_VARS  = VIEWS_SOURCE=$(COMPACT_FINAL) VIEWS_BUILD=$(COMPACT_VIEWS) \
+COMPACT_VIEWS_VARS  = VIEWS_SOURCE=$(COMPACT_SIGNED) VIEWS_BUILD=$(COMPACT_VIEWS) \
                       VIEWS_LEF_DAMAGE=tests/compact/bad/procyon_tile_lef.patch
 
 .PHONY: compact-views compact-views-update compact-signoff
 
-compact-views: $(addprefix $(COMPACT_FINAL)/6_final.,odb spef gds)
+compact-views: $(addprefix $(COMPACT_SIGNED)/6_final.,odb spef gds)
 	$(MAKE) --no-print-directory views $(COMPACT_VIEWS_VARS)
 
 compact-views-update: compact-views
@@ -239,7 +241,7 @@ compact-views-update: compact-views
 # runs even when an earlier one fails.
 COMPACT_SIGNOFF_OUT := build/signoff/procyon_tile_compact
 
-compact-signoff: $(COMPACT_FINAL)/6_final.gds compact-views $(COMPACT_SRC)/design.json $(FLOW_BUILD)/2_3_pins.odb
+compact-signoff: $(COMPACT_SIGNED)/6_final.gds compact-views $(COMPACT_SRC)/design.json $(FLOW_BUILD)/2_3_pins.odb
 	@failed=0; \
 	$(SIGNOFF) run $(COMPACT_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_OUT) 2>&1 \
 	    | tee build/signoff_procyon_tile_compact.log || failed=1; \
@@ -253,7 +255,7 @@ compact-lock-bench: $(COMPACT_SRC)/design.json
 # ---------------------------------------------------------------- picture
 
 .PHONY: compact-image
-compact-image: $(COMPACT_FINAL)/6_final.gds scripts/layout_gds_image.py
+compact-image: $(COMPACT_SIGNED)/6_final.gds scripts/layout_gds_image.py
 	mkdir -p doc/images
 	timeout 20m klayout -zz -r scripts/layout_gds_image.py -rd picture=overview \
 	    -rd gds=$< -rd image=doc/images/procyon_tile_compact.png \

@@ -77,7 +77,7 @@ for corner in SS TT FF; do \
     if [ $$corner = SS ]; then \
         limits="INSERTION_MAX=$(COMPACT_INSERTION_MAX_PS) SPREAD_MAX=$(COMPACT_SPREAD_MAX_PS)"; \
     fi; \
-    env CORNER=$$corner $$limits DATABASE=$(COMPACT_FINAL)/6_final.odb SPEF=$(COMPACT_FINAL)/6_final.spef \
+    env CORNER=$$corner $$limits DATABASE=$(COMPACT_SIGNED)/6_final.odb SPEF=$(COMPACT_SIGNED)/6_final.spef \
         SDC=$(COMPACT_SDC) $(OPENROAD) scripts/clock_spread.tcl > $(COMPACT_LOGS)/clock_spread_$$corner.log 2>&1 \
         || failed=1; \
     grep -E "^(registers|macros)_|^FAIL" $(COMPACT_LOGS)/clock_spread_$$corner.log >> $(COMPACT_SPREAD) || failed=1; \
@@ -85,7 +85,7 @@ done; \
 cat $(COMPACT_SPREAD)
 endef
 
-compact-clock-spread: $(COMPACT_FINAL)/6_final.odb $(COMPACT_FINAL)/6_final.spef $(COMPACT_SDC)
+compact-clock-spread: $(COMPACT_SIGNED)/6_final.odb $(COMPACT_SIGNED)/6_final.spef $(COMPACT_SDC)
 	@mkdir -p $(COMPACT_LOGS) $(dir $(COMPACT_SPREAD))
 	@failed=0; \
 	$(compact_clock_spread); \
@@ -97,25 +97,25 @@ compact-clock-spread: $(COMPACT_FINAL)/6_final.odb $(COMPACT_FINAL)/6_final.spef
 # and period. Every part runs even when an earlier one fails. The damage
 # scripts run in the work folder, each in a subshell, so that its cd does
 # not carry over to the next part.
-compact-final-checks: $(addprefix $(COMPACT_FINAL)/6_final.,odb spef v) $(COMPACT_SDC) | $(COMPACT_RUN)/build/flow
+compact-final-checks: $(addprefix $(COMPACT_SIGNED)/6_final.,odb spef v) $(COMPACT_SDC) | $(COMPACT_RUN)/build/flow
 	@mkdir -p $(COMPACT_LOGS) $(dir $(COMPACT_SPREAD))
 	@failed=0; \
-	DATABASE=$(COMPACT_FINAL)/6_final.odb SPEF=$(COMPACT_FINAL)/6_final.spef SDC=$(COMPACT_SDC) \
+	DATABASE=$(COMPACT_SIGNED)/6_final.odb SPEF=$(COMPACT_SIGNED)/6_final.spef SDC=$(COMPACT_SDC) \
 	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(COMPACT_LOGS)/check_final.log || failed=1; \
 	{ ( $(COMPACT_OPENROAD) flow/scripts/damage_slvt.tcl ) > $(COMPACT_LOGS)/damage_slvt.log 2>&1 \
 	  && ! DATABASE=$(COMPACT_FLOW)/damaged_slvt.odb SPEF=$(COMPACT_FINAL)/6_final.spef SDC=$(COMPACT_SDC) \
 	       $(OPENROAD) scripts/check_final.tcl > $(COMPACT_LOGS)/check_final_damaged.log 2>&1 \
 	  && grep -q "^FAIL: SLVT share" $(COMPACT_LOGS)/check_final_damaged.log; } || failed=1; \
-	$(COMPACT_FLOORPLAN_CHECK) --chains $(COMPACT_FINAL)/6_final.odb 2>&1 \
+	$(COMPACT_FLOORPLAN_CHECK) --chains $(COMPACT_SIGNED)/6_final.odb 2>&1 \
 	    | tee $(COMPACT_LOGS)/check_floorplan_final.log || failed=1; \
 	{ ( $(COMPACT_OPENROAD) flow/scripts/damage_chain.tcl ) > $(COMPACT_LOGS)/damage_chain.log 2>&1 \
 	  && ! $(COMPACT_FLOORPLAN_CHECK) --chains $(COMPACT_FLOW)/damaged_chain.odb \
 	       > $(COMPACT_LOGS)/check_floorplan_damaged_chain.log 2>&1 \
 	  && grep -q "^FAIL: chain 0 starts on .*, under g_slot" $(COMPACT_LOGS)/check_floorplan_damaged_chain.log; } \
 	    || failed=1; \
-	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(COMPACT_FINAL)/6_final.v --out $(COMPACT_BUILD)/scan \
+	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(COMPACT_SIGNED)/6_final.v --out $(COMPACT_BUILD)/scan \
 	    || failed=1; \
-	{ ! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(COMPACT_FINAL)/6_final.v --out $(COMPACT_BUILD)/scan \
+	{ ! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(COMPACT_SIGNED)/6_final.v --out $(COMPACT_BUILD)/scan \
 	      --damaged > $(COMPACT_LOGS)/scan_damaged.log 2>&1 \
 	  && grep -q "SCAN FAIL" $(COMPACT_LOGS)/scan_damaged.log; } || failed=1; \
 	$(compact_clock_spread); \

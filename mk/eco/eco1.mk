@@ -13,8 +13,9 @@ ECO1_COPIED  := design.json rtl tb model tests
 # ---------------------------------------------------------------- patched sources
 
 # Release 1.0's sources are copied and patched in the build folder, so that
-# nothing that builds release 1.0 changes.
-$(ECO1_SRC)/src.inputs: $(ECO1_PATCHES) design.json $(sort $(shell find rtl tb model tests -type f -not -path "*/__pycache__/*")) FORCE
+# nothing that builds release 1.0 changes. The list of open items in
+# tb/pending feeds no stage, so an edit of it rebuilds nothing.
+$(ECO1_SRC)/src.inputs: $(ECO1_PATCHES) design.json $(sort $(shell find rtl tb model tests -type f -not -path "*/__pycache__/*" -not -path tb/pending)) FORCE
 	$(hash_inputs)
 
 $(ECO1_SRC)/design.json: $(ECO1_SRC)/src.inputs
@@ -171,12 +172,14 @@ eco1: $(ECO1_FINAL)/6_final.gds
 # The ECO's views go to a build folder of their own and are committed under
 # eco1/, so that release 1.0's rebuilt check still finds only its own.
 ECO1_VIEWS := $(ECO1_BUILD)/views
+# The layout that is signed off: ECO 1's with ECO 2 (mk/eco/eco2.mk).
+ECO1_SIGNED := build/eco2/eco1/final
 ECO1_CONFIG_TOML := signoff/procyon_tile_eco1.toml
 
 .PHONY: eco1-views eco1-views-update eco1-final-checks eco1-signoff eco1-lock-bench
 
-eco1-views: $(addprefix $(ECO1_FINAL)/6_final.,odb spef gds)
-	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO1_FINAL) VIEWS_BUILD=$(ECO1_VIEWS)
+eco1-views: $(addprefix $(ECO1_SIGNED)/6_final.,odb spef gds)
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(ECO1_SIGNED) VIEWS_BUILD=$(ECO1_VIEWS)
 
 eco1-views-update: eco1-views
 	mkdir -p eco1/lef eco1/lib
@@ -187,17 +190,17 @@ eco1-views-update: eco1-views
 
 # The damaged copies of the SLVT and chain-end checks are made from release
 # 1.0's layout, and the same scripts judge the ECO's.
-eco1-final-checks: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.v eco1-views
+eco1-final-checks: $(ECO1_SIGNED)/6_final.odb $(ECO1_SIGNED)/6_final.v eco1-views
 	@failed=0; \
-	DATABASE=$(ECO1_FINAL)/6_final.odb SPEF=$(ECO1_FINAL)/6_final.spef \
+	DATABASE=$(ECO1_SIGNED)/6_final.odb SPEF=$(ECO1_SIGNED)/6_final.spef \
 	    $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(ECO1_BUILD)/logs/check_final.log || failed=1; \
-	timeout 10m openroad -python scripts/check_floorplan.py --chains $(ECO1_FINAL)/6_final.odb 2>&1 \
+	timeout 10m openroad -python scripts/check_floorplan.py --chains $(ECO1_SIGNED)/6_final.odb 2>&1 \
 	    | tee $(ECO1_BUILD)/logs/check_floorplan_final.log || failed=1; \
-	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(ECO1_FINAL)/6_final.v --out $(ECO1_BUILD)/scan || failed=1; \
-	{ ! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(ECO1_FINAL)/6_final.v --out $(ECO1_BUILD)/scan --damaged \
+	timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(ECO1_SIGNED)/6_final.v --out $(ECO1_BUILD)/scan || failed=1; \
+	{ ! timeout 30m $(PYTHON) tests/scan/run_scan.py --netlist $(ECO1_SIGNED)/6_final.v --out $(ECO1_BUILD)/scan --damaged \
 	    > $(ECO1_BUILD)/logs/scan_damaged.log 2>&1 && grep -q "SCAN FAIL" $(ECO1_BUILD)/logs/scan_damaged.log; } || failed=1; \
 	$(MAKE) --no-print-directory -k $(VIEWS_CHECKS) \
-	    VIEWS_SOURCE=$(ECO1_FINAL) VIEWS_BUILD=$(ECO1_VIEWS) || failed=1; \
+	    VIEWS_SOURCE=$(ECO1_SIGNED) VIEWS_BUILD=$(ECO1_VIEWS) || failed=1; \
 	exit $$failed
 
 # ---------------------------------------------------------------- sign-off
@@ -206,7 +209,7 @@ eco1-final-checks: $(ECO1_FINAL)/6_final.odb $(ECO1_FINAL)/6_final.v eco1-views
 # checks. Every part runs even when an earlier one fails.
 ECO1_SIGNOFF_OUT := build/signoff/procyon_tile_eco1
 
-eco1-signoff: $(ECO1_FINAL)/6_final.gds eco1-views $(ECO1_SRC)/design.json
+eco1-signoff: $(ECO1_SIGNED)/6_final.gds eco1-views $(ECO1_SRC)/design.json
 	@failed=0; \
 	$(SIGNOFF) run $(ECO1_CONFIG_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) 2>&1 \
 	    | tee build/signoff_procyon_tile_eco1.log || failed=1; \
