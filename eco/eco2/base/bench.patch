@@ -1,0 +1,734 @@
+diff -ruN a/tb/procyon_tile_tb.sv b/tb/procyon_tile_tb.sv
+--- a/tb/procyon_tile_tb.sv
++++ b/tb/procyon_tile_tb.sv
+@@ -377,7 +377,7 @@
+     void'($urandom(seed));
+     for (int r = 0; r < DEPTH; r++)
+       records[r] = '0;
+-    path = $sformatf("tests/cases/%s.hex", test);
++    path = $sformatf("build/eco2/src/base/tests/cases/%s.hex", test);
+     $readmemh(path, records);
+     if (records[0][255:248] == 8'h00) begin
+       $display("BENCH FAIL test=%s no vectors in %s", test, path);
+diff -ruN a/tests/cases/fill_config.hex b/tests/cases/fill_config.hex
+--- a/tests/cases/fill_config.hex
++++ b/tests/cases/fill_config.hex
+@@ -1595,5 +1595,718 @@
+ 0200000000000000000000000000000000000000deabeacc0000000003d0d8e7
+ 0200000000000000000000000000000100000000b29cee0c00000000ce9dea5a
+ 0200000000000000000000000000000300000000000000000000000005000010
++0100000000000000000000000000000000000000000000000000000000000700
++010000000000000000000000000000000bc56785fa37cc3c229797c14a270fdb
++010000000000000000000000000000001403e677d9627bef989ef65b87472b3c
++01000000000000000000000000000000a0caa856eea936ba27ba5c9bca7a8b0b
++01000000000000000000000000000000c6647fc9c525c1f0d1d54e05dc12e49d
++0100000000000000000000000000000042e7ffebd5361336ac349f5345afa578
++010000000000000000000000000000002f74cbe40227a8635e021db2a392bf0d
++010000000000000000000000000000007b4b39ec25c097a0bf8573e058f85800
++010000000000000000000000000000004acaed7988fbabb31882d52991c41308
++0100000000000000000000000000000087c2fa6bd385df3241a92f71d24d7c89
++010000000000000000000000000000009118117a5fb574008fabf5e98e7e25f4
++010000000000000000000000000000008086978076d925650ecfca3e5e6decc2
++010000000000000000000000000000005431ae53657b96dcab26647a0f08a01b
++01000000000000000000000000000000a03201489e7ce726f0697dd11f4d52f2
++010000000000000000000000000000002a12c05ef2f06ebc32586caabd2568ac
++0100000000000000000000000000000083cb4ff175f05cf853cad1c5c4ce0e93
++01000000000000000000000000000000bba5f8969e0c9f0b1769b29214d8e44f
++0100000000000000000000000000000059fe69657162790e9c3df350e1c9ab62
++01000000000000000000000000000000b4f0abdb9156e7cc894d5e413a10f5c2
++0100000000000000000000000000000012943cf3d4a71e34794f9f3d4f5807b4
++01000000000000000000000000000000c2852971cdf2372c33da544165fb64c8
++010000000000000000000000000000005e56f71bb22c22e0143ed1482f7da7ff
++01000000000000000000000000000000a7ff2c14e8baa6fcd8f03af911f47d51
++01000000000000000000000000000000b0c3e9406aa5e3a2ca01ef6328ea8ebf
++01000000000000000000000000000000466465bbcaf03d1822b4b133e4f7f055
++0100000000000000000000000000000022b3117fa4d5d8dced1ef35e449612ef
++01000000000000000000000000000000429d626d0abf9f1cc6b92f91db35e39c
++010000000000000000000000000000006589a41267e609415af39f44b2f69083
++010000000000000000000000000000004c9618657a8045d90e8507efff693122
++010000000000000000000000000000005fa2a95d936f9db5fb52929880dc1745
++01000000000000000000000000000000153d49fecf13ec9b894fb1e872fd3e37
++010000000000000000000000000000003afb8545f064d0b13b94185b320f7389
++01000000000000000000000000000000a659e75d30690678530c0c1e6bd44452
++010000000000000000000000000000005ec04ef1273b8334fa3408e8e5cb24db
++01000000000000000000000000000000ca68d2c0b4fcffc8e2824a5a100aefee
++01000000000000000000000000000000d334cfe9b020ea837038fdb0b0f711ab
++0100000000000000000000000000000078c3c3a77aa395118805915970ad326e
++010000000000000000000000000000006950d6e9e973017c970e63b66e9e072e
++01000000000000000000000000000000df53031aea901c2aba55c4958c7923f6
++01000000000000000000000000000000cd679a1a93879f51629a196ed2d862cd
++010000000000000000000000000000006b7a0e1723b3dac776f6bd265caa58dd
++010000000000000000000000000000002df2ad8a22e7334b654eb9487eed14c5
++01000000000000000000000000000000ceb76c4bd9fa1eca7ae66092089963c5
++01000000000000000000000000000000d710119ef8a85f4956eeaab8b38b737c
++010000000000000000000000000000000720731ac0eb9df279327fd71ac55901
++01000000000000000000000000000000f81a1d908e95acc01809705aa89072ab
++0100000000000000000000000000000077030d5e9eaa567808a9b0b95e78ded3
++01000000000000000000000000000000b090bb9793f88b1b220be8621c94ee87
++01000000000000000000000000000000eb74cb92e9df625733eff762c3178285
++01000000000000000000000000000000ec279253c1e3e9d4013e20e7b1b308fe
++01000000000000000000000000000000450dd60712fd32b239cc0da7b1360be4
++01000000000000000000000000000000ef1529377ce738091df5aceabb3181e7
++01000000000000000000000000000000db1ddd46dae738b8f05df3312371c2e4
++01000000000000000000000000000000022c375eadf11df9140547add453803e
++010000000000000000000000000000000a291ed32fb6eecee1b6a73f7ef0f168
++010000000000000000000000000000002352326111f0e8400b5fa7e385206be6
++01000000000000000000000000000000a04983e509d501d47e152a162b2bd1ef
++01000000000000000000000000000000dc18fdeb9344c054a49c908669b61a49
++01000000000000000000000000000000857836a0778e2a89d8305688817ed1fb
++01000000000000000000000000000000cab71c6a3cf623553546ef2802fb9213
++010000000000000000000000000000006ebf5bbdd65c98d27fdab42d134a16a5
++01000000000000000000000000000000c0ff60f6b43338da210be5900653ece3
++01000000000000000000000000000000335fd934e67e09fb8bc169d169ad8884
++0100000000000000000000000000000043e6090b25490dc709899bae8dce5208
++01000000000000000000000000000000794414a8f41a7035fb9ee5750b21803b
++01000000000000000000000000000000696cb39f532691e89a0a68f1c91d8ded
++010000000000000000000000000000001e30d1691f37a451918e3de9ee38f87d
++010000000000000000000000000000007e84b4f6d1bd8261c2c5c2d84cef443f
++01000000000000000000000000000000ac1f187458ff5911a9079055df4cbb60
++01000000000000000000000000000000bf2846becb206dfbec2a724aee7b92ff
++010000000000000000000000000000000625c21e23d4c4d21c416fabf50ac266
++0100000000000000000000000000000048bcbf690c3ce0e7096ea8c692cbf3bf
++01000000000000000000000000000000e99e31d63e3c177135a1308f3a969b94
++01000000000000000000000000000000b0ade81b4adab8910c807390d8d78d9f
++010000000000000000000000000000008f77bceead4f80b3632aff7f24e27c29
++0100000000000000000000000000000006ba07be4047e698c8f5959a06814791
++010000000000000000000000000000005c8f1f8e8a519ebf66c82f31724cd4a9
++0100000000000000000000000000000012826a31fb9e6f5f18ffe16271ff2b03
++0100000000000000000000000000000082d677990b52d25d06709f18a8466285
++01000000000000000000000000000000a9daaf5d63c4ccf0ca0f4c7735b37f84
++0100000000000000000000000000000072a37648de7e69a1c98eb0a74b1c4314
++01000000000000000000000000000000482a8ef1efff1ea67dc7a590803f67f7
++01000000000000000000000000000000a6a423887dd28cdfa67fcd57a6d8a574
++01000000000000000000000000000000d72a6dd86d8ccc7b1e99191786ea8cb8
++01000000000000000000000000000000da37c0f3eb8549d3b244daa648110a4f
++010000000000000000000000000000009471e090cdea46633edc7b7b160a0c21
++0100000000000000000000000000000059f7d3d0d2f8463b5ed924b694b5a88e
++01000000000000000000000000000000ab636d1a198171dbf5f9dc5a505ff420
++01000000000000000000000000000000b3df83270f1e83d05a1fbcda3f7c6ef3
++01000000000000000000000000000000179be1b652a3d059f9d88ff5a7dc742e
++0100000000000000000000000000000008df3c9848a3ca7c82035b6a54ff516d
++0100000000000000000000000000000095fb7341c4ae5b834ba82c6afaa501cb
++0100000000000000000000000000000092367e807bc3062305e933c0ab0fab7d
++01000000000000000000000000000000d1698d360eda88cf31dcc62c09fc8923
++01000000000000000000000000000000d341c239dfe9ebe4cfc6d47d8394e07f
++010000000000000000000000000000005bcb5e09d11f8eef1c3857d9fc3f70ba
++010000000000000000000000000000009de33f675cc28a59c707f1e0f886f898
++01000000000000000000000000000000aba76be92c689ee82f42ddaa68d4b61a
++0100000000000000000000000000000081b18305b16633a48a31227107b4e304
++01000000000000000000000000000000986e1086b97f6a65172c0c3c76dee385
++01000000000000000000000000000001d4342bb48a1565a1181a23f750420d1a
++0100000000000000000000000000000000000000000000000000000000000060
++0100000000000000000000000000000028c177b47fd9df8ac755a329854cfb0a
++010000000000000000000000000000000e7a15e1d819754b61d3a20970a66fdf
++01000000000000000000000000000000ffd3d3f0a5dad6033cb528c8c931316c
++0100000000000000000000000000000098007ed83ed0d26049d93eb9c886e071
++01000000000000000000000000000000dca76957a22407c25f347b8b70882cc4
++01000000000000000000000000000000c62536e7def4e097cee62085801e3485
++01000000000000000000000000000000198a49ce1b4b3b3df1c2d1c725aaae57
++01000000000000000000000000000000b5272bbc13c873d5fdaefca269574dd2
++010000000000000000000000000000007e4e56d07e42ab6fb45866252c1f5347
++01000000000000000000000000000000356f22bbde64ffc31850a47957091c4c
++010000000000000000000000000000007e6afe71f8f2e660bab6df1f7e45d65d
++01000000000000000000000000000000dae7ed237b5e45166e4fac21d7d905c6
++0100000000000000000000000000000021911c1b4a43e6ffd998f5183a560cff
++01000000000000000000000000000000ffeb00e50cd93f1fa1761f04051673bc
++01000000000000000000000000000000bccda26770a0d290be3d1724d48bb936
++01000000000000000000000000000000899fc7e489e1eabd4744e065819725db
++010000000000000000000000000000002f58a1a99a3844fd15aded209d0b4e8b
++010000000000000000000000000000001f941e572a900572e2c5f835055765af
++010000000000000000000000000000007586b22a50aeb6feebf2ba5a6595dea1
++01000000000000000000000000000000ea10330c5c803a563d599abac00de7ba
++0100000000000000000000000000000094e0dc89cb3d4740aba60e06e3f4e11a
++010000000000000000000000000000000da5f84ca59dfc63ca02a41ad6d92c31
++0100000000000000000000000000000033a52b8335c3ff9c61fc080fd606470f
++01000000000000000000000000000000db58b6a62b8da6f2bcdd76ddee43521a
++0100000000000000000000000000000013748f951052e3ffce1844d82d3069d6
++01000000000000000000000000000000f6ab3d43371d5aa2e9af0727b424b123
++01000000000000000000000000000000d92851b94e634b591cba74354420bf9f
++01000000000000000000000000000000ed1e36c288c241865dd547f6474fed8c
++0100000000000000000000000000000004bc4f90c485b38edb1fe1e5156eec55
++010000000000000000000000000000004faf4deda6c26176d8a31e9e16dd9fb5
++01000000000000000000000000000000f2814461006086079fe4d49a655d49c2
++010000000000000000000000000000000dd81caee0ca952d756a5f9e06ea7f9b
++010000000000000000000000000000009a373160a45baf3f362ec1ebac81c4be
++010000000000000000000000000000005226a2739fdfe67ff05b8a95cc207c44
++0100000000000000000000000000000049b1fb235e78af7e1e8d47c8dcae7bc9
++010000000000000000000000000000001de6cf2f94d64aba970093b7c310d925
++01000000000000000000000000000000726fe75914ad17f16cb59faa2907bdad
++010000000000000000000000000000006f95ae2d991caefc5e434d838bfe9aa3
++010000000000000000000000000000001d831627c33463eb4d50a07fb6bf0ef6
++01000000000000000000000000000000f43d375d3525c287386916e4d0bfb7e2
++01000000000000000000000000000000b314d862b26f21fa9bc56ff4602f0bd6
++010000000000000000000000000000000ba10296238c9d0387f005784e37105d
++010000000000000000000000000000003a1f929d4c4825d27c253a38ab6872d5
++01000000000000000000000000000000aa6a895fad4727242483e032b487ded1
++0100000000000000000000000000000055c5bc11957ea014b920f60b68dec435
++0100000000000000000000000000000066d2abc08a7680e93ccd659a4e0f8c56
++010000000000000000000000000000004bc76f1d0397f01e17cb8ca3048d5e51
++0100000000000000000000000000000026c66cc226bc8362997ca921e3f3ac10
++01000000000000000000000000000000e34b1314f00591fcbdbf89effdd474fc
++01000000000000000000000000000000cfd6309847b5a6354e3ef66360f2983e
++010000000000000000000000000000007f72ea71d2e11331e8815f3b29495be2
++01000000000000000000000000000000c7a7f9e0723b20e51dd05a68fda26408
++010000000000000000000000000000009361771253f618e1eb0c3e60aacea43d
++0100000000000000000000000000000074fe7e81a78529c4929b6f9b684506aa
++010000000000000000000000000000001b757e5958ca621953e97f934fcca469
++0100000000000000000000000000000027081fa8303b13a298d6192574204174
++010000000000000000000000000000000d44453ece5417dff8928c189b6540d3
++01000000000000000000000000000000fa1c54fba8ba0e98a29783c2d3a7d32b
++0100000000000000000000000000000006ac2f07f821a40c34d459b9f01c04c9
++010000000000000000000000000000005b32ef1c92fffb93cd5c383e1649834f
++0100000000000000000000000000000098c905605f85ec10ee001ce01ba66589
++01000000000000000000000000000000ee3d05924b3100eef4edfe858b64924f
++01000000000000000000000000000000db54f6147ed2138cff9d46ec872ebcb7
++010000000000000000000000000000008127d7438c3543847db5a704f4bc0c15
++01000000000000000000000000000000b3f84f4b86100e7c62cb1bf5332c344f
++01000000000000000000000000000000218e5d485fc7092c73a940a3ddfa62c5
++010000000000000000000000000000008cc5ef5148a42e596666596ae8ac3dc0
++01000000000000000000000000000000fb77cc3db0056585570abf96d5443a33
++010000000000000000000000000000000bf5fa2555e25e0918ebe4aed39ca639
++01000000000000000000000000000000f354ecb53e5e4a054bb41acb713e3766
++01000000000000000000000000000000bdc3af98ef5b06c1c2084d69ee76039f
++0100000000000000000000000000000079c8430dc1edbe99a6bc9b533e3e69c9
++0100000000000000000000000000000009e792dacebead21ad1a51e1e9a0c17a
++01000000000000000000000000000000822c8389c1fe15fa9a98b410df5d6515
++010000000000000000000000000000001018c5d0a806ef516f54e4cd181c8afd
++010000000000000000000000000000008b992b4fe8fa6d9dd244552563e0b9c5
++010000000000000000000000000000004615bdf45df24f3348c400b250300f4a
++01000000000000000000000000000000bebaa0629568d397e4b6364b8efd1072
++010000000000000000000000000000004bcfdcc9c7e7a12d6fad52aa7cc7ead3
++010000000000000000000000000000008a6fef3da750e966091f4b3009f92b41
++01000000000000000000000000000000831109ff4d709e4cf760e4341ffc1e59
++01000000000000000000000000000000b6b8e21b0cc5d4d51f5cb76c6d1bcec7
++01000000000000000000000000000000cb35f26fdfd660ed025a73af12df544e
++010000000000000000000000000000000cfa6d11ed7edc45c92d3b76d3b9d452
++01000000000000000000000000000000e62861c067df93217296fa2470d70b90
++010000000000000000000000000000000c9fb36936833c4edfe32f38c1e3b70e
++0100000000000000000000000000000084c457377c14d83ebf6dec00ed8be042
++0100000000000000000000000000000016a5bd1cbff7a09945160aeb17da3af2
++010000000000000000000000000000008407c269772d8bbae9896e8037f6b802
++01000000000000000000000000000000863b40c080e886339de700a2be143351
++01000000000000000000000000000000a2ebc23ab91079654297b2a89d9559f0
++01000000000000000000000000000000db6a0476c4077345a938ce7b3aa3c36f
++01000000000000000000000000000000620b171a7951bd1c1de5bd663d957221
++01000000000000000000000000000000ebde95565e3f47aa060bf4d6bdad5eec
++01000000000000000000000000000000cd82bf4b0343c430ae4112f3ae21d436
++0100000000000000000000000000000194867ed35f09c9e83d9248dec2700273
++0100000000000000000000000000000200000000000000000000000000000001
++0100000000000000000000000000000000010001000100960000000000000101
++0100000000000000000000000000000000110001000100200010000000000148
++0100000000000000000000000000000000140000000002880012000000000008
++0100000000000000000000000000000000160000000000080015000100010020
++01000000000000000000000000000000001900010001002000180000000003c8
++01000000000000000000000000000000001b000000000001001a000000000008
++01000000000000000000000000000000001d000100010020001c000000000508
++01000000000000000000000000000000001f000000000001001e000000000008
++0100000000000000000000000000000000500000000000000040000000000000
++0100000000000000000000000000000000700000000000000060000000000000
++0100000000000000000000000000000000900000000000000080000000000000
++0100000000000000000000000000000000e100000000000000e000000000ffff
++0100000000000000000000000000000000e300000000000000e2000000000000
++0100000000000000000000000000000000e500000000000000e4000000000000
++0100000000000000000000000000000000e700000000000000e6000000000000
++0100000000000000000000000000000000e900000000000000e800000000ffff
++0100000000000000000000000000000000eb00000000000000ea000000000000
++0100000000000000000000000000000000ed00000000000000ec000000000000
++0100000000000000000000000000000000ef00000000000000ee000000000000
++0100000000000000000000000000000001020000000000000101000000000000
++0100000000000000000000000000000001040000000000000103000000000000
++0100000000000000000000000000000001060000000000000105000000000000
++0100000000000000000000000000000001090000000000000107000000000000
++01000000000000000000000000000001010b000000000000010a000000000000
++0300000000400000000000000000000000000000000000000000000000000000
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++01000000000000000000000000000000000000000000000000000000000007c0
++010000000000000000000000000000010413fae822116c2db837d5f3d63a59bd
++0100000000000000000000000000000000000000000000000000000000000067
++01000000000000000000000000000001711dd5d8fca41dfd6fbafa9c91e3afe1
++0100000000000000000000000000000300000000000000000000000207c00002
++020000000000000000000000000000010413fae822116c2db837d5f3d63a59bd
++0200000000000000000000000000000300000000000000000000000006000002
++0100000000000000000000000000000300000000000000000000000200670002
++02000000000000000000000000000001711dd5d8fca41dfd6fbafa9c91e3afe1
++0200000000000000000000000000000300000000000000000000000006000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++01000000000000000000000000000000000000000000000000000000000007b7
++01000000000000000000000000000001975e3b7a500d16c4443ea388fb9b78d8
++0100000000000000000000000000000000000000000000000000000000000070
++010000000000000000000000000000016e0f98074126c1af46500dffa3302d06
++0100000000000000000000000000000300000000000000000000000207b70002
++02000000000000000000000000000001975e3b7a500d16c4443ea388fb9b78d8
++0200000000000000000000000000000300000000000000000000000007000002
++0100000000000000000000000000000300000000000000000000000200700002
++020000000000000000000000000000016e0f98074126c1af46500dffa3302d06
++0200000000000000000000000000000300000000000000000000000007000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++01000000000000000000000000000000000000000000000000000000000007b0
++010000000000000000000000000000019fef37e64dac237c8851f846fbcc5c90
++01000000000000000000000000000000000000000000000000000000000007af
++0100000000000000000000000000000113103b93fef4a6d961620fe30c64d173
++0100000000000000000000000000000300000000000000000000000207b00002
++020000000000000000000000000000019fef37e64dac237c13103b93fef4a6d9
++0200000000000000000000000000000300000000000000000000000008000002
++0100000000000000000000000000000300000000000000000000000207af0002
++0200000000000000000000000000000113103b93fef4a6d961620fe30c64d173
++0200000000000000000000000000000300000000000000000000000008000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++01000000000000000000000000000000000000000000000000000000000007a7
++01000000000000000000000000000001f82e27a631948ac6907d573f6f641bda
++01000000000000000000000000000000000000000000000000000000000007a8
++01000000000000000000000000000001a8be3a43d86bdfbc0552c2500da6c9aa
++0100000000000000000000000000000300000000000000000000000207a70002
++020000000000000000000000000000010552c2500da6c9aa907d573f6f641bda
++0200000000000000000000000000000300000000000000000000000009000002
++0100000000000000000000000000000300000000000000000000000207a80002
++02000000000000000000000000000001a8be3a43d86bdfbc0552c2500da6c9aa
++0200000000000000000000000000000300000000000000000000000009000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++01000000000100000000000000000000000000000000000000000000000007a0
++01000000000000000000000000000001e05b4fce3b80b1f51e17be620a05fc48
++0100000000000000000000000000000000000000000000000000000000000087
++01000000000000000000000000000001ebccc86e668529b1575372aba2345eba
++0100000000000000000000000000000300000000000000000000000207a00002
++02000000000000000000000000000001e05b4fce3b80b1f51e17be620a05fc48
++020000000000000000000000000000030000000000000000000000000a000002
++0100000000000000000000000000000300000000000000000000000200870002
++02000000000000000000000000000001ebccc86e668529b1575372aba2345eba
++020000000000000000000000000000030000000000000000000000000a000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000010000000000000000000000000000000000000000000000000797
++01000000000000000000000000000001b5399e99596282e5ca8cc7adfc17b605
++0100000000000000000000000000000000000000000000000000000000000090
++01000000000000000000000000000001694feeb8c021742201ac2fe1f2750364
++0100000000000000000000000000000300000000000000000000000207970002
++02000000000000000000000000000001b5399e99596282e5ca8cc7adfc17b605
++020000000000000000000000000000030000000000000000000000000b000002
++0100000000000000000000000000000300000000000000000000000200900002
++02000000000000000000000000000001694feeb8c021742201ac2fe1f2750364
++020000000000000000000000000000030000000000000000000000000b000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000010000000000000000000000000000000000000000000000000790
++01000000000000000000000000000001aa642f24e91d3de6b889b132eb7e994f
++010000000000000000000000000000000000000000000000000000000000078f
++01000000000000000000000000000001e48b535274f90cb9cd817d1fdff658ff
++0100000000000000000000000000000300000000000000000000000207900002
++02000000000000000000000000000001aa642f24e91d3de6e48b535274f90cb9
++020000000000000000000000000000030000000000000000000000000c000002
++01000000000000000000000000000003000000000000000000000002078f0002
++02000000000000000000000000000001e48b535274f90cb9cd817d1fdff658ff
++020000000000000000000000000000030000000000000000000000000c000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000010000000000000000000000000000000000000000000000000787
++01000000000000000000000000000001e8354b086d6b5549a6db236b601213b9
++0100000000000000000000000000000000000000000000000000000000000788
++0100000000000000000000000000000159fab7916fba473d78f4cfd60ab558a4
++0100000000000000000000000000000300000000000000000000000207870002
++0200000000000000000000000000000178f4cfd60ab558a4a6db236b601213b9
++020000000000000000000000000000030000000000000000000000000d000002
++0100000000000000000000000000000300000000000000000000000207880002
++0200000000000000000000000000000159fab7916fba473d78f4cfd60ab558a4
++020000000000000000000000000000030000000000000000000000000d000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000020000000000000000000000000000000000000000000000000780
++01000000000000000000000000000001d755900ff2a28fcf83e40781504767fc
++01000000000000000000000000000000000000000000000000000000000000a7
++0100000000000000000000000000000132860472463df73cc61cd7b0f61a79bb
++0100000000000000000000000000000300000000000000000000000207800002
++02000000000000000000000000000001d755900ff2a28fcf83e40781504767fc
++020000000000000000000000000000030000000000000000000000000e000002
++0100000000000000000000000000000300000000000000000000000200a70002
++0200000000000000000000000000000132860472463df73cc61cd7b0f61a79bb
++020000000000000000000000000000030000000000000000000000000e000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000020000000000000000000000000000000000000000000000000777
++01000000000000000000000000000001ac2be44fb3f9c3160b0ec4f57a9ef9fd
++01000000000000000000000000000000000000000000000000000000000000b0
++01000000000000000000000000000001af1b4c369d783cf0b55cc8557270b514
++0100000000000000000000000000000300000000000000000000000207770002
++02000000000000000000000000000001ac2be44fb3f9c3160b0ec4f57a9ef9fd
++020000000000000000000000000000030000000000000000000000000f000002
++0100000000000000000000000000000300000000000000000000000200b00002
++02000000000000000000000000000001af1b4c369d783cf0b55cc8557270b514
++020000000000000000000000000000030000000000000000000000000f000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000020000000000000000000000000000000000000000000000000770
++01000000000000000000000000000001b955945b4823585a60333e52f376b09a
++010000000000000000000000000000000000000000000000000000000000076f
++01000000000000000000000000000001d584f6e1525910fd68ce437f76d7063d
++0100000000000000000000000000000300000000000000000000000207700002
++02000000000000000000000000000001b955945b4823585ad584f6e1525910fd
++0200000000000000000000000000000300000000000000000000000010000002
++01000000000000000000000000000003000000000000000000000002076f0002
++02000000000000000000000000000001d584f6e1525910fd68ce437f76d7063d
++0200000000000000000000000000000300000000000000000000000010000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000020000000000000000000000000000000000000000000000000767
++010000000000000000000000000000013650416937c3e019a00791d7066a03c1
++0100000000000000000000000000000000000000000000000000000000000768
++01000000000000000000000000000001a229722786dd0722ac054c9c5b65fc91
++0100000000000000000000000000000300000000000000000000000207670002
++02000000000000000000000000000001ac054c9c5b65fc91a00791d7066a03c1
++0200000000000000000000000000000300000000000000000000000011000002
++0100000000000000000000000000000300000000000000000000000207680002
++02000000000000000000000000000001a229722786dd0722ac054c9c5b65fc91
++0200000000000000000000000000000300000000000000000000000011000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000030000000000000000000000000000000000000000000000000760
++01000000000000000000000000000001eec2edafc9dc6cea5a3267d0af25fd2f
++01000000000000000000000000000000000000000000000000000000000000c7
++010000000000000000000000000000011d9309c80b8b771df05486078c62b28f
++0100000000000000000000000000000300000000000000000000000207600002
++02000000000000000000000000000001eec2edafc9dc6cea5a3267d0af25fd2f
++0200000000000000000000000000000300000000000000000000000012000002
++0100000000000000000000000000000300000000000000000000000200c70002
++020000000000000000000000000000011d9309c80b8b771df05486078c62b28f
++0200000000000000000000000000000300000000000000000000000012000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000030000000000000000000000000000000000000000000000000757
++01000000000000000000000000000001408cfce305f5b667034bae23022f601a
++01000000000000000000000000000000000000000000000000000000000000d0
++010000000000000000000000000000019f9a69b2e02401ecd0da7cf10687a978
++0100000000000000000000000000000300000000000000000000000207570002
++02000000000000000000000000000001408cfce305f5b667034bae23022f601a
++0200000000000000000000000000000300000000000000000000000013000002
++0100000000000000000000000000000300000000000000000000000200d00002
++020000000000000000000000000000019f9a69b2e02401ecd0da7cf10687a978
++0200000000000000000000000000000300000000000000000000000013000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000030000000000000000000000000000000000000000000000000750
++0100000000000000000000000000000153f811f9f0c58743a161c00b1b50e39a
++010000000000000000000000000000000000000000000000000000000000074f
++010000000000000000000000000000012672f19cd96cb10ad5050356e4025fc0
++0100000000000000000000000000000300000000000000000000000207500002
++0200000000000000000000000000000153f811f9f0c587432672f19cd96cb10a
++0200000000000000000000000000000300000000000000000000000014000002
++01000000000000000000000000000003000000000000000000000002074f0002
++020000000000000000000000000000012672f19cd96cb10ad5050356e4025fc0
++0200000000000000000000000000000300000000000000000000000014000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000030000000000000000000000000000000000000000000000000747
++010000000000000000000000000000011ebad0a209ff03cacd325f81d9878772
++0100000000000000000000000000000000000000000000000000000000000748
++01000000000000000000000000000001a5a0e53289be0a3d3d9f080f9cffa08f
++0100000000000000000000000000000300000000000000000000000207470002
++020000000000000000000000000000013d9f080f9cffa08fcd325f81d9878772
++0200000000000000000000000000000300000000000000000000000015000002
++0100000000000000000000000000000300000000000000000000000207480002
++02000000000000000000000000000001a5a0e53289be0a3d3d9f080f9cffa08f
++0200000000000000000000000000000300000000000000000000000015000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000050000000000000000000000000000000000000000000000000740
++0100000000000000000000000000000150ac89c01052948e685409fbf4b49b2c
++01000000000000000000000000000000000000000000000000000000000000e7
++010000000000000000000000000000014f9b2a1b52bcde85b831e847e7307249
++0100000000000000000000000000000300000000000000000000000207400002
++0200000000000000000000000000000150ac89c01052948e685409fbf4b49b2c
++0200000000000000000000000000000300000000000000000000000016000002
++0100000000000000000000000000000300000000000000000000000200e70002
++020000000000000000000000000000014f9b2a1b52bcde85b831e847e7307249
++0200000000000000000000000000000300000000000000000000000016000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000050000000000000000000000000000000000000000000000000737
++010000000000000000000000000000017693f8e0bf86b2f5800a2790126acd0a
++01000000000000000000000000000000000000000000000000000000000000f0
++01000000000000000000000000000001b510a7283cbc2c3b91d8d2784f64088f
++0100000000000000000000000000000300000000000000000000000207370002
++020000000000000000000000000000017693f8e0bf86b2f5800a2790126acd0a
++0200000000000000000000000000000300000000000000000000000017000002
++0100000000000000000000000000000300000000000000000000000200f00002
++02000000000000000000000000000001b510a7283cbc2c3b91d8d2784f64088f
++0200000000000000000000000000000300000000000000000000000017000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000050000000000000000000000000000000000000000000000000730
++01000000000000000000000000000001ce32e879a2781f46ccd6007d162e5146
++010000000000000000000000000000000000000000000000000000000000072f
++01000000000000000000000000000001b7414da41fee5f251969da527a38c885
++0100000000000000000000000000000300000000000000000000000207300002
++02000000000000000000000000000001ce32e879a2781f46b7414da41fee5f25
++0200000000000000000000000000000300000000000000000000000018000002
++01000000000000000000000000000003000000000000000000000002072f0002
++02000000000000000000000000000001b7414da41fee5f251969da527a38c885
++0200000000000000000000000000000300000000000000000000000018000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000050000000000000000000000000000000000000000000000000727
++01000000000000000000000000000001ea503d69715c790e05e053ed82178ccf
++0100000000000000000000000000000000000000000000000000000000000728
++0100000000000000000000000000000113217c9a088dd1adb355ca03eaef0ef7
++0100000000000000000000000000000300000000000000000000000207270002
++02000000000000000000000000000001b355ca03eaef0ef705e053ed82178ccf
++0200000000000000000000000000000300000000000000000000000019000002
++0100000000000000000000000000000300000000000000000000000207280002
++0200000000000000000000000000000113217c9a088dd1adb355ca03eaef0ef7
++0200000000000000000000000000000300000000000000000000000019000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000a00000000000000000000000000000000000000000000000000720
++01000000000000000000000000000001e17156cf1e0eb17427372b37342b40dc
++0100000000000000000000000000000000000000000000000000000000000107
++01000000000000000000000000000001808b82ae509d8548ceea9f99b2cb0926
++0100000000000000000000000000000300000000000000000000000207200002
++02000000000000000000000000000001e17156cf1e0eb17427372b37342b40dc
++020000000000000000000000000000030000000000000000000000001a000002
++0100000000000000000000000000000300000000000000000000000201070002
++02000000000000000000000000000001808b82ae509d8548ceea9f99b2cb0926
++020000000000000000000000000000030000000000000000000000001a000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000a00000000000000000000000000000000000000000000000000717
++0100000000000000000000000000000105fd991eddc4540e04ef03171151b81c
++0100000000000000000000000000000000000000000000000000000000000110
++010000000000000000000000000000018975ff968ac8cb83337b4576cd102376
++0100000000000000000000000000000300000000000000000000000207170002
++0200000000000000000000000000000105fd991eddc4540e04ef03171151b81c
++020000000000000000000000000000030000000000000000000000001b000002
++0100000000000000000000000000000300000000000000000000000201100002
++020000000000000000000000000000018975ff968ac8cb83337b4576cd102376
++020000000000000000000000000000030000000000000000000000001b000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000a00000000000000000000000000000000000000000000000000710
++010000000000000000000000000000018b4b9cbefaa6c725353ed9e1374da22a
++010000000000000000000000000000000000000000000000000000000000070f
++01000000000000000000000000000001a916163b1ec6d9a182bf5362f24aa231
++0100000000000000000000000000000300000000000000000000000207100002
++020000000000000000000000000000018b4b9cbefaa6c725a916163b1ec6d9a1
++020000000000000000000000000000030000000000000000000000001c000002
++01000000000000000000000000000003000000000000000000000002070f0002
++02000000000000000000000000000001a916163b1ec6d9a182bf5362f24aa231
++020000000000000000000000000000030000000000000000000000001c000002
++0300000000080000000000000000000000000000000000000000000000000000
++0100000000000000000000000000000300000000000000000000000000000011
++0100000000a00000000000000000000000000000000000000000000000000707
++01000000000000000000000000000001da0a723764b7795192f6566036f14009
++0100000000000000000000000000000000000000000000000000000000000708
++0100000000000000000000000000000150c5a348ed7346adce965c89c174f8a3
++0100000000000000000000000000000300000000000000000000000207070002
++02000000000000000000000000000001ce965c89c174f8a392f6566036f14009
++020000000000000000000000000000030000000000000000000000001d000002
++0100000000000000000000000000000300000000000000000000000207080002
++0200000000000000000000000000000150c5a348ed7346adce965c89c174f8a3
++020000000000000000000000000000030000000000000000000000001d000002
++0300000000400000000000000000000000000000000000000000000000000000
++010000000000000000000000000000030000000000000000000000c807000002
++020000000000000000000000000000000bc56785fa37cc3c229797c14a270fdb
++020000000000000000000000000000001403e677d9627bef989ef65b87472b3c
++02000000000000000000000000000000a0caa856eea936ba27ba5c9bca7a8b0b
++0200000000000000000000000000000092f6566036f14009d1d54e05dc12e49d
++0200000000000000000000000000000050c5a348ed7346adce965c89c174f8a3
++020000000000000000000000000000002f74cbe40227a8635e021db2a392bf0d
++020000000000000000000000000000007b4b39ec25c097a0bf8573e058f85800
++0200000000000000000000000000000082bf5362f24aa2311882d52991c41308
++020000000000000000000000000000008b4b9cbefaa6c725a916163b1ec6d9a1
++020000000000000000000000000000009118117a5fb574008fabf5e98e7e25f4
++020000000000000000000000000000008086978076d925650ecfca3e5e6decc2
++0200000000000000000000000000000004ef03171151b81cab26647a0f08a01b
++02000000000000000000000000000000a03201489e7ce72605fd991eddc4540e
++020000000000000000000000000000002a12c05ef2f06ebc32586caabd2568ac
++0200000000000000000000000000000083cb4ff175f05cf853cad1c5c4ce0e93
++02000000000000000000000000000000bba5f8969e0c9f0b1769b29214d8e44f
++02000000000000000000000000000000e17156cf1e0eb17427372b37342b40dc
++02000000000000000000000000000000b4f0abdb9156e7cc894d5e413a10f5c2
++0200000000000000000000000000000012943cf3d4a71e34794f9f3d4f5807b4
++0200000000000000000000000000000005e053ed82178ccf33da544165fb64c8
++0200000000000000000000000000000013217c9a088dd1adb355ca03eaef0ef7
++02000000000000000000000000000000a7ff2c14e8baa6fcd8f03af911f47d51
++02000000000000000000000000000000b0c3e9406aa5e3a2ca01ef6328ea8ebf
++020000000000000000000000000000001969da527a38c88522b4b133e4f7f055
++02000000000000000000000000000000ce32e879a2781f46b7414da41fee5f25
++02000000000000000000000000000000429d626d0abf9f1cc6b92f91db35e39c
++020000000000000000000000000000006589a41267e609415af39f44b2f69083
++02000000000000000000000000000000800a2790126acd0a0e8507efff693122
++020000000000000000000000000000005fa2a95d936f9db57693f8e0bf86b2f5
++02000000000000000000000000000000153d49fecf13ec9b894fb1e872fd3e37
++020000000000000000000000000000003afb8545f064d0b13b94185b320f7389
++02000000000000000000000000000000a659e75d30690678530c0c1e6bd44452
++0200000000000000000000000000000050ac89c01052948e685409fbf4b49b2c
++02000000000000000000000000000000ca68d2c0b4fcffc8e2824a5a100aefee
++02000000000000000000000000000000d334cfe9b020ea837038fdb0b0f711ab
++02000000000000000000000000000000cd325f81d98787728805915970ad326e
++02000000000000000000000000000000a5a0e53289be0a3d3d9f080f9cffa08f
++02000000000000000000000000000000df53031aea901c2aba55c4958c7923f6
++02000000000000000000000000000000cd679a1a93879f51629a196ed2d862cd
++02000000000000000000000000000000d5050356e4025fc076f6bd265caa58dd
++0200000000000000000000000000000053f811f9f0c587432672f19cd96cb10a
++02000000000000000000000000000000ceb76c4bd9fa1eca7ae66092089963c5
++02000000000000000000000000000000d710119ef8a85f4956eeaab8b38b737c
++02000000000000000000000000000000034bae23022f601a79327fd71ac55901
++02000000000000000000000000000000f81a1d908e95acc0408cfce305f5b667
++0200000000000000000000000000000077030d5e9eaa567808a9b0b95e78ded3
++02000000000000000000000000000000b090bb9793f88b1b220be8621c94ee87
++02000000000000000000000000000000eb74cb92e9df625733eff762c3178285
++02000000000000000000000000000000eec2edafc9dc6cea5a3267d0af25fd2f
++02000000000000000000000000000000450dd60712fd32b239cc0da7b1360be4
++02000000000000000000000000000000ef1529377ce738091df5aceabb3181e7
++02000000000000000000000000000000a00791d7066a03c1f05df3312371c2e4
++02000000000000000000000000000000a229722786dd0722ac054c9c5b65fc91
++020000000000000000000000000000000a291ed32fb6eecee1b6a73f7ef0f168
++020000000000000000000000000000002352326111f0e8400b5fa7e385206be6
++0200000000000000000000000000000068ce437f76d7063d7e152a162b2bd1ef
++02000000000000000000000000000000b955945b4823585ad584f6e1525910fd
++02000000000000000000000000000000857836a0778e2a89d8305688817ed1fb
++02000000000000000000000000000000cab71c6a3cf623553546ef2802fb9213
++020000000000000000000000000000000b0ec4f57a9ef9fd7fdab42d134a16a5
++02000000000000000000000000000000c0ff60f6b43338daac2be44fb3f9c316
++02000000000000000000000000000000335fd934e67e09fb8bc169d169ad8884
++0200000000000000000000000000000043e6090b25490dc709899bae8dce5208
++02000000000000000000000000000000794414a8f41a7035fb9ee5750b21803b
++02000000000000000000000000000000d755900ff2a28fcf83e40781504767fc
++020000000000000000000000000000001e30d1691f37a451918e3de9ee38f87d
++020000000000000000000000000000007e84b4f6d1bd8261c2c5c2d84cef443f
++02000000000000000000000000000000a6db236b601213b9a9079055df4cbb60
++0200000000000000000000000000000059fab7916fba473d78f4cfd60ab558a4
++020000000000000000000000000000000625c21e23d4c4d21c416fabf50ac266
++0200000000000000000000000000000048bcbf690c3ce0e7096ea8c692cbf3bf
++02000000000000000000000000000000cd817d1fdff658ff35a1308f3a969b94
++02000000000000000000000000000000aa642f24e91d3de6e48b535274f90cb9
++020000000000000000000000000000008f77bceead4f80b3632aff7f24e27c29
++0200000000000000000000000000000006ba07be4047e698c8f5959a06814791
++02000000000000000000000000000000ca8cc7adfc17b60566c82f31724cd4a9
++0200000000000000000000000000000012826a31fb9e6f5fb5399e99596282e5
++0200000000000000000000000000000082d677990b52d25d06709f18a8466285
++02000000000000000000000000000000a9daaf5d63c4ccf0ca0f4c7735b37f84
++0200000000000000000000000000000072a37648de7e69a1c98eb0a74b1c4314
++02000000000000000000000000000000e05b4fce3b80b1f51e17be620a05fc48
++02000000000000000000000000000000a6a423887dd28cdfa67fcd57a6d8a574
++02000000000000000000000000000000d72a6dd86d8ccc7b1e99191786ea8cb8
++02000000000000000000000000000000907d573f6f641bdab244daa648110a4f
++02000000000000000000000000000000a8be3a43d86bdfbc0552c2500da6c9aa
++0200000000000000000000000000000059f7d3d0d2f8463b5ed924b694b5a88e
++02000000000000000000000000000000ab636d1a198171dbf5f9dc5a505ff420
++0200000000000000000000000000000061620fe30c64d1735a1fbcda3f7c6ef3
++020000000000000000000000000000009fef37e64dac237c13103b93fef4a6d9
++0200000000000000000000000000000008df3c9848a3ca7c82035b6a54ff516d
++0200000000000000000000000000000095fb7341c4ae5b834ba82c6afaa501cb
++02000000000000000000000000000000443ea388fb9b78d805e933c0ab0fab7d
++02000000000000000000000000000000d1698d360eda88cf975e3b7a500d16c4
++02000000000000000000000000000000d341c239dfe9ebe4cfc6d47d8394e07f
++020000000000000000000000000000005bcb5e09d11f8eef1c3857d9fc3f70ba
++020000000000000000000000000000009de33f675cc28a59c707f1e0f886f898
++020000000000000000000000000000000413fae822116c2db837d5f3d63a59bd
++0200000000000000000000000000000081b18305b16633a48a31227107b4e304
++02000000000000000000000000000000986e1086b97f6a65172c0c3c76dee385
++02000000000000000000000000000001d4342bb48a1565a1181a23f750420d1a
++020000000000000000000000000000030000000000000000000000001d0000c8
++010000000000000000000000000000030000000000000000000000c000600002
++0200000000000000000000000000000028c177b47fd9df8ac755a329854cfb0a
++020000000000000000000000000000000e7a15e1d819754b61d3a20970a66fdf
++02000000000000000000000000000000ffd3d3f0a5dad6033cb528c8c931316c
++020000000000000000000000000000006fbafa9c91e3afe149d93eb9c886e071
++02000000000000000000000000000000dca76957a22407c2711dd5d8fca41dfd
++02000000000000000000000000000000c62536e7def4e097cee62085801e3485
++02000000000000000000000000000000198a49ce1b4b3b3df1c2d1c725aaae57
++02000000000000000000000000000000b5272bbc13c873d5fdaefca269574dd2
++020000000000000000000000000000006e0f98074126c1af46500dffa3302d06
++02000000000000000000000000000000356f22bbde64ffc31850a47957091c4c
++020000000000000000000000000000007e6afe71f8f2e660bab6df1f7e45d65d
++02000000000000000000000000000000dae7ed237b5e45166e4fac21d7d905c6
++0200000000000000000000000000000021911c1b4a43e6ffd998f5183a560cff
++02000000000000000000000000000000ffeb00e50cd93f1fa1761f04051673bc
++02000000000000000000000000000000bccda26770a0d290be3d1724d48bb936
++02000000000000000000000000000000899fc7e489e1eabd4744e065819725db
++020000000000000000000000000000002f58a1a99a3844fd15aded209d0b4e8b
++020000000000000000000000000000001f941e572a900572e2c5f835055765af
++020000000000000000000000000000007586b22a50aeb6feebf2ba5a6595dea1
++02000000000000000000000000000000575372aba2345eba3d599abac00de7ba
++0200000000000000000000000000000094e0dc89cb3d4740ebccc86e668529b1
++020000000000000000000000000000000da5f84ca59dfc63ca02a41ad6d92c31
++0200000000000000000000000000000033a52b8335c3ff9c61fc080fd606470f
++02000000000000000000000000000000db58b6a62b8da6f2bcdd76ddee43521a
++02000000000000000000000000000000694feeb8c021742201ac2fe1f2750364
++02000000000000000000000000000000f6ab3d43371d5aa2e9af0727b424b123
++02000000000000000000000000000000d92851b94e634b591cba74354420bf9f
++02000000000000000000000000000000ed1e36c288c241865dd547f6474fed8c
++0200000000000000000000000000000004bc4f90c485b38edb1fe1e5156eec55
++020000000000000000000000000000004faf4deda6c26176d8a31e9e16dd9fb5
++02000000000000000000000000000000f2814461006086079fe4d49a655d49c2
++020000000000000000000000000000000dd81caee0ca952d756a5f9e06ea7f9b
++020000000000000000000000000000009a373160a45baf3f362ec1ebac81c4be
++020000000000000000000000000000005226a2739fdfe67ff05b8a95cc207c44
++0200000000000000000000000000000049b1fb235e78af7e1e8d47c8dcae7bc9
++02000000000000000000000000000000c61cd7b0f61a79bb970093b7c310d925
++02000000000000000000000000000000726fe75914ad17f132860472463df73c
++020000000000000000000000000000006f95ae2d991caefc5e434d838bfe9aa3
++020000000000000000000000000000001d831627c33463eb4d50a07fb6bf0ef6
++02000000000000000000000000000000f43d375d3525c287386916e4d0bfb7e2
++02000000000000000000000000000000af1b4c369d783cf0b55cc8557270b514
++020000000000000000000000000000000ba10296238c9d0387f005784e37105d
++020000000000000000000000000000003a1f929d4c4825d27c253a38ab6872d5
++02000000000000000000000000000000aa6a895fad4727242483e032b487ded1
++0200000000000000000000000000000055c5bc11957ea014b920f60b68dec435
++0200000000000000000000000000000066d2abc08a7680e93ccd659a4e0f8c56
++020000000000000000000000000000004bc76f1d0397f01e17cb8ca3048d5e51
++0200000000000000000000000000000026c66cc226bc8362997ca921e3f3ac10
++02000000000000000000000000000000e34b1314f00591fcbdbf89effdd474fc
++02000000000000000000000000000000cfd6309847b5a6354e3ef66360f2983e
++020000000000000000000000000000007f72ea71d2e11331e8815f3b29495be2
++02000000000000000000000000000000f05486078c62b28f1dd05a68fda26408
++020000000000000000000000000000009361771253f618e11d9309c80b8b771d
++0200000000000000000000000000000074fe7e81a78529c4929b6f9b684506aa
++020000000000000000000000000000001b757e5958ca621953e97f934fcca469
++0200000000000000000000000000000027081fa8303b13a298d6192574204174
++020000000000000000000000000000009f9a69b2e02401ecd0da7cf10687a978
++02000000000000000000000000000000fa1c54fba8ba0e98a29783c2d3a7d32b
++0200000000000000000000000000000006ac2f07f821a40c34d459b9f01c04c9
++020000000000000000000000000000005b32ef1c92fffb93cd5c383e1649834f
++0200000000000000000000000000000098c905605f85ec10ee001ce01ba66589
++02000000000000000000000000000000ee3d05924b3100eef4edfe858b64924f
++02000000000000000000000000000000db54f6147ed2138cff9d46ec872ebcb7
++020000000000000000000000000000008127d7438c3543847db5a704f4bc0c15
++02000000000000000000000000000000b3f84f4b86100e7c62cb1bf5332c344f
++02000000000000000000000000000000218e5d485fc7092c73a940a3ddfa62c5
++020000000000000000000000000000008cc5ef5148a42e596666596ae8ac3dc0
++02000000000000000000000000000000b831e847e7307249570abf96d5443a33
++020000000000000000000000000000000bf5fa2555e25e094f9b2a1b52bcde85
++02000000000000000000000000000000f354ecb53e5e4a054bb41acb713e3766
++02000000000000000000000000000000bdc3af98ef5b06c1c2084d69ee76039f
++0200000000000000000000000000000079c8430dc1edbe99a6bc9b533e3e69c9
++02000000000000000000000000000000b510a7283cbc2c3b91d8d2784f64088f
++02000000000000000000000000000000822c8389c1fe15fa9a98b410df5d6515
++020000000000000000000000000000001018c5d0a806ef516f54e4cd181c8afd
++020000000000000000000000000000008b992b4fe8fa6d9dd244552563e0b9c5
++020000000000000000000000000000004615bdf45df24f3348c400b250300f4a
++02000000000000000000000000000000bebaa0629568d397e4b6364b8efd1072
++020000000000000000000000000000004bcfdcc9c7e7a12d6fad52aa7cc7ead3
++020000000000000000000000000000008a6fef3da750e966091f4b3009f92b41
++02000000000000000000000000000000831109ff4d709e4cf760e4341ffc1e59
++02000000000000000000000000000000b6b8e21b0cc5d4d51f5cb76c6d1bcec7
++02000000000000000000000000000000cb35f26fdfd660ed025a73af12df544e
++02000000000000000000000000000000ceea9f99b2cb0926c92d3b76d3b9d452
++02000000000000000000000000000000e62861c067df9321808b82ae509d8548
++020000000000000000000000000000000c9fb36936833c4edfe32f38c1e3b70e
++0200000000000000000000000000000084c457377c14d83ebf6dec00ed8be042
++0200000000000000000000000000000016a5bd1cbff7a09945160aeb17da3af2
++020000000000000000000000000000008975ff968ac8cb83337b4576cd102376
++02000000000000000000000000000000863b40c080e886339de700a2be143351
++02000000000000000000000000000000a2ebc23ab91079654297b2a89d9559f0
++02000000000000000000000000000000db6a0476c4077345a938ce7b3aa3c36f
++02000000000000000000000000000000620b171a7951bd1c1de5bd663d957221
++02000000000000000000000000000000ebde95565e3f47aa060bf4d6bdad5eec
++02000000000000000000000000000000cd82bf4b0343c430ae4112f3ae21d436
++0200000000000000000000000000000194867ed35f09c9e83d9248dec2700273
++020000000000000000000000000000030000000000000000000000001d0000c0
+ 0300000000000000000000000000000000000000000000000000000000000000
+ ff00000000000000000000000000000000000000000000000000000000000000
