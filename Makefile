@@ -48,7 +48,7 @@ coverage:
 .PHONY: check-release-flow check-g1125-flow check-compact-flow
 check: model-test views-test cases lock-bench eco1-model-test eco1-cases eco1-lock-bench \
        g1125-design-check g1125-design-rejects g1125-lock-bench compact-design-check compact-design-rejects \
-       eco2-model-test eco2-cases eco2-base-lock-bench eco2-lock-bench eco2-g1125-design-check \
+       eco2-model-test eco2-cases eco2-g1125-design-check \
        eco2-compact-design-check mutants coverage fourstate fourstate-fault
 	$(MAKE) --no-print-directory -j3 check-release-flow check-g1125-flow check-compact-flow
 

@@ -72,12 +72,15 @@ bench: $(BENCH_BIN)
 # Four-state check
 # --------------------------------------------------------------------------
 
-fourstate:
-	$(PYTHON) tests/fourstate/run_fourstate.py
+# The check reads release 1.0's sources with ECO 2, which are signed off.
+FOURSTATE_DESIGN := build/eco2/src/base/design.json
+
+fourstate: $(FOURSTATE_DESIGN)
+	$(PYTHON) tests/fourstate/run_fourstate.py --design $(FOURSTATE_DESIGN)
 
 # The deliberate fault must make the check fail.
-fourstate-fault:
+fourstate-fault: $(FOURSTATE_DESIGN)
 	mkdir -p build/fourstate
-	! $(PYTHON) tests/fourstate/run_fourstate.py --fault tests/faults/fourstate_no_reset.patch \
+	! $(PYTHON) tests/fourstate/run_fourstate.py --design $(FOURSTATE_DESIGN) --fault tests/faults/fourstate_no_reset.patch \
 	    > build/fourstate/fault.log 2>&1
 	grep -q "FOURSTATE FAIL" build/fourstate/fault.log

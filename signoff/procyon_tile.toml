@@ -4,14 +4,14 @@
 # ==========================================================================
 
 include = "signoff/procyon_tile.limits.toml"
-design  = "design.json"
+design  = "build/eco2/src/base/design.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/final/6_final.odb"
-gds   = "build/final/6_final.gds"
+synth = "build/eco2/synth/base/1_synth.v"
+odb   = "build/eco2/base/final/6_final.odb"
+gds   = "build/eco2/base/final/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -53,3 +53,22 @@ name    = "fourstate_no_reset"
 patch   = "tests/faults/fourstate_no_reset.patch"
 command = "make fourstate"
 says    = "fourstate: FAIL"
+
+# ---------------------------------------------------------------- frozen
+# ECO 2 on release 1.0's layout adds gates and repair buffers, and moves no
+# released cell.
+[frozen]
+start = "build/final/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ---------------------------------------------------------------- goals
+# Estimates made before the first routed ECO 2: its 14 gates and up to
+# about 30 repair buffers; its 26 changed nets, the repair's nets and the
+# neighbours that the detailed router moves.
+[[goal]]
+figure = "cells_added"
+max    = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300

@@ -4,14 +4,14 @@
 # ==========================================================================
 
 include = "signoff/procyon_tile_compact.limits.toml"
-design  = "build/compact/src/design.json"
+design  = "build/eco2/src/compact/design.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
 [files]
-synth = "build/compact/flow/1_synth.v"
-odb   = "build/compact/final/6_final.odb"
-gds   = "build/compact/final/6_final.gds"
+synth = "build/eco2/synth/eco1/1_synth.v"
+odb   = "build/eco2/compact/final/6_final.odb"
+gds   = "build/eco2/compact/final/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -48,9 +48,19 @@ committed = "compact/lib/*.lib"
 built     = "build/compact/views/*.lib"
 
 # ---------------------------------------------------------------- frozen
-# Release 1.0's pin stage. The pins keep their edges and the router's order,
-# but their positions scale with the shorter south edge and the outline is
-# smaller, so neither pin shapes nor outline are kept.
+# ECO 2 on the compact tile's layout adds gates and repair buffers, and
+# moves no cell of that layout. The compact layout itself keeps release
+# 1.0's ports and pin order (own floorplan check).
 [frozen]
-start = "build/flow/2_3_pins.odb"
-keep  = ["ports", "pin_order"]
+start = "build/compact/final/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ---------------------------------------------------------------- goals
+# Estimates made before the first routed ECO 2, as for release 1.0.
+[[goal]]
+figure = "cells_added"
+max    = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300

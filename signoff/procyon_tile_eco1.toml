@@ -4,14 +4,14 @@
 # ==========================================================================
 
 include = "signoff/procyon_tile_eco1.limits.toml"
-design  = "build/eco1/src/design.json"
+design  = "build/eco2/src/eco1/design.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
 [files]
-synth = "build/eco1/1_synth.v"
-odb   = "build/eco1/final/6_final.odb"
-gds   = "build/eco1/final/6_final.gds"
+synth = "build/eco2/synth/eco1/1_synth.v"
+odb   = "build/eco2/eco1/final/6_final.odb"
+gds   = "build/eco2/eco1/final/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -15,7 +15,8 @@ ECO2_ORFS = timeout 3h $(MAKE) --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(abspath eco/eco2/config.mk) DONT_USE_CELLS='$(DONT_USE)'
 
 define eco2_synth
-$(ECO2_SYNTH_$(1))/1_synth.inputs: $(ECO2_SRC_$(1))/design.json eco/eco2/config.mk $(SYNTH_INPUTS) FORCE
+$(ECO2_SYNTH_$(1))/1_synth.inputs: build/eco2/src/$(1)/design.json build/eco2/src/$(1)/src.inputs eco/eco2/config.mk \
+                                   $(SYNTH_INPUTS) FORCE
 	$$(hash_inputs)
 
 $(ECO2_SYNTH_$(1))/1_synth.v: $(ECO2_SYNTH_$(1))/1_synth.inputs
@@ -116,3 +117,12 @@ endef
 $(eval $(call eco2_layout,base,build/final,constraints/procyon_tile_func.sdc))
 $(eval $(call eco2_layout,eco1,build/eco1/final,constraints/procyon_tile_func.sdc))
 $(eval $(call eco2_layout,compact,build/compact/final,constraints/procyon_tile_func.sdc))
+
+# ---------------------------------------------------------------- sign-off
+
+# The sign-off runs of release 1.0, ECO 1 and the compact tile judge these
+# layouts against their line's patched sources and synthesis. The source
+# copies are made in eco2_src.mk.
+signoff: build/eco2/synth/base/1_synth.v build/eco2/src/base/design.json
+eco1-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/eco1/design.json
+compact-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/compact/design.json

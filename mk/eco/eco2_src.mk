@@ -33,7 +33,7 @@ endef
 
 # Release 1.0's own sources
 $(ECO2_SRC_base)/src.inputs: $(ECO2_PATCHES_base) design.json \
-                             $(sort $(shell find rtl tb model tests -type f -not -path "*/__pycache__/*")) FORCE
+                             $(sort $(shell find rtl tb model tests -type f -not -path "*/__pycache__/*" -not -path tb/pending)) FORCE
 	$(hash_inputs)
 
 $(ECO2_SRC_base)/design.json: $(ECO2_SRC_base)/src.inputs

@@ -27,6 +27,7 @@ def run(command, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", help="patch applied to a copy of the RTL before the run")
+    parser.add_argument("--design", default="design.json", help="design.json of the sources to check")
     args = parser.parse_args()
 
     for tool in ("yosys", "iverilog", "vvp", "patch"):
@@ -37,14 +38,15 @@ def main():
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    files = json.loads(Path("design.json").read_text())["files"]
+    design = Path(args.design)
+    files = json.loads(design.read_text())["files"]
 
     # A fault is planted in a copy of the RTL
     if args.fault:
-        shutil.copytree("rtl", work / "rtl")
+        shutil.copytree(design.parent / "rtl", work / "rtl")
         run(["patch", "-s", "-p1", "-d", str(work), "-i", str(Path(args.fault).resolve())],
             work / "patch.log")
-        files = [str(work / f) for f in files]
+        files = [str(work / "rtl" / Path(f).name) for f in files]
 
     # Verilog-2005 copy of the RTL, since Icarus cannot read all of it
     netlist = work / "procyon_tile.v"
