@@ -16,10 +16,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # ---------------------------------------------------------------- mode
 
-# Shift mode holds scan_en high, so the scan flops take SI and every clock
-# gate is open. OpenSTA passes no edge through an ICG whose SE is held at 1,
-# so the flow leaves the gated registers untimed here and sign-off times them.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the SE pin of every scan flop high, so the flops take SI.
+# The port scan_en is left free, because it is also the test enable of the
+# clock gates, and OpenSTA passes no clock edge through an ICG whose SE is
+# held at 1. The gated registers would then go untimed.
+# The synthesized netlist has no scan flops yet and its scan_en reaches only
+# the gates, so nothing is held there and every register is timed on D.
+set scan_enables [get_pins -quiet -filter "lib_pin_name == SE" \
+    -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*" *]]
+if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+}
 
 # ---------------------------------------------------------------- boundary
 

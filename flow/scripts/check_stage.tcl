@@ -18,10 +18,9 @@ if {[catch {read_constraints constraints/procyon_tile_$mode.sdc} message]} {
     lappend failures $message
 }
 
-# Shift mode holds every clock gate open, which OpenSTA cannot time, so
-# only the func mode must be free of unconstrained endpoints.
-if {"setup" in $checks && $mode eq "func"} {
-    set report $build/reports/check_setup_$::env(STAGE).rpt
+# Unconstrained endpoints, in both modes
+if {"setup" in $checks} {
+    set report $build/reports/check_setup_$::env(STAGE)_$mode.rpt
     file mkdir $build/reports
     check_setup -verbose > $report
     set found [string trim [exec cat $report]]
