@@ -5,8 +5,9 @@
 
 # Runs in sta, as a consumer of the views would: the netlist and parasitics
 # of the views folder, one corner each for SS, TT and FF. Any warning while
-# the SDC is read fails, and so do a clk period other than PERIOD and a
-# slack that differs from the flow's SDC on the database.
+# the SDC is read fails, and so do a clk period other than PERIOD, an
+# unconstrained endpoint in either mode, and a slack that differs from the
+# flow's SDC on the database.
 
 source flow/scripts/views/libraries.tcl
 
@@ -42,6 +43,15 @@ if {![llength $clocks]} {
     lappend failures "procyon_tile_$mode.sdc clocks clk at $found ps, not at $period ps"
 }
 
+# Unconstrained endpoints
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set unconstrained [string trim [sta::redirect_string_end]]
+if {$unconstrained ne ""} {
+    set lines [split $unconstrained \n]
+    lappend failures "procyon_tile_$mode.sdc: [lindex $lines 0] First: [string trim [lindex $lines 1]]"
+}
+
 set ports   0
 set differs {}
 set in [open $views/work/procyon_tile_$mode.slacks]
@@ -59,8 +69,9 @@ while {[gets $in line] >= 0} {
         incr ports
     }
     # Only checks that the flow's SDC times are compared. Read from a
-    # netlist, sta gives the port held by case analysis (scan_en) the slack
-    # of paths that its constant has cut, though its worst slacks agree.
+    # netlist, sta gives a port held by case analysis (scan_en in func mode)
+    # the slack of paths that its constant has cut, though its worst slacks
+    # agree.
     foreach {value flow} [list $setup $flow_setup $hold $flow_hold] {
         if {![string is double -strict $flow] || abs($flow) > 1e6} continue
         if {![string is double -strict $value] || abs($value - $flow) > 0.05} {
