@@ -23,6 +23,12 @@ OPTIMISTIC_PS = 0.5
 PESSIMISTIC_PS = 12.0
 SHOWN = 12
 
+# The shift SDC holds the scan flops' SE pins and leaves scan_en to the
+# clock gates, while the model's scan_en arcs also reach those pins. In
+# shift mode the model may therefore be pessimistic on scan_en by any
+# amount, but never optimistic.
+UNBOUNDED_PESSIMISM = {"shift": {"scan_en"}}
+
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*;")
 
 
@@ -123,15 +129,16 @@ def compare(flat, model):
     return rows, flat_only, model_only
 
 
-def judge(label, rows, flat_only):
-    """Failures, optimistic ones first, each group largest first."""
+def judge(label, rows, flat_only, unbounded=()):
+    """Failures, optimistic ones first, each group largest first. Ports in
+    unbounded are held to the optimistic limit alone."""
     optimistic = []
     pessimistic = []
     for name, _, check, flat_slack, model_slack, difference in sorted(rows, key=lambda row: -abs(row[5])):
         line = f"{label} {check} {name}: model {model_slack:.1f} ps, flat {flat_slack:.1f} ps"
         if difference > OPTIMISTIC_PS:
             optimistic.append(f"{line}, optimistic by {difference:.1f}")
-        elif difference < -PESSIMISTIC_PS:
+        elif difference < -PESSIMISTIC_PS and name not in unbounded:
             pessimistic.append(f"{line}, pessimistic by {-difference:.1f}")
     missing = [f"{label} {item}: timed flat, not in the model" for item in flat_only]
     return optimistic + missing + pessimistic
@@ -236,7 +243,7 @@ def report(results, periods):
     for (mode, corner), ((flat_header, flat), (model_header, model)) in results.items():
         rows, flat_only, model_only = compare(flat, model)
         failures[mode, corner] = period_failures(f"{mode} {corner}", periods[mode], flat_header, model_header) \
-            + judge(f"{mode} {corner}", rows, flat_only)
+            + judge(f"{mode} {corner}", rows, flat_only, UNBOUNDED_PESSIMISM.get(mode, ()))
         compared[mode, corner] = rows, model_only
 
     # Summary by mode, corner, port group and check
@@ -267,6 +274,10 @@ def report(results, periods):
         if model_only:
             lines.append(f"  Timed in the model only ({len(model_only)}): "
                          + ", ".join(model_only[:6]) + (" ..." if len(model_only) > 6 else ""))
+        unbounded = sorted(UNBOUNDED_PESSIMISM.get(mode, ()))
+        if unbounded:
+            lines.append("  Pessimism not bounded (the model also times pins that this mode holds): "
+                         + ", ".join(unbounded))
         lines.append("")
 
     for (mode, corner), found in failures.items():

@@ -77,7 +77,7 @@ link_design  procyon_tile_top
 # period is PERIOD, which model_vs_flat.py holds to the flat run's SDC.
 set settings [dict get {
     func  {input  375  output  425  scan_en 0}
-    shift {input 1600  output 1600  scan_en 1}
+    shift {input 1600  output 1600  scan_en free}
 } $mode]
 
 set period $::env(PERIOD)
@@ -86,7 +86,12 @@ set_propagated_clock [get_clocks clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 
-set_case_analysis [dict get $settings scan_en] [get_ports scan_en]
+# The flow's shift SDC holds the scan flops' own SE pins and leaves the
+# port free for the clock gates. The model has no such pins, so its scan_en
+# stays free in shift mode too.
+if {[dict get $settings scan_en] ne "free"} {
+    set_case_analysis [dict get $settings scan_en] [get_ports scan_en]
+}
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]

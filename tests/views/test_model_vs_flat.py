@@ -159,6 +159,15 @@ def test_pessimistic_model_beyond_the_limit_fails():
     assert len(failures) == 1 and "pessimistic by" in failures[0]
 
 
+def test_scan_en_in_shift_mode_is_held_to_the_optimistic_limit_alone():
+    rows = [("scan_en", "input", "hold", 182.2, -49.9, -232.1)]
+    assert check.judge("shift SS", rows, [], check.UNBOUNDED_PESSIMISM["shift"]) == []
+    assert len(check.judge("func SS", rows, [], check.UNBOUNDED_PESSIMISM.get("func", ()))) == 1
+    rows = [("scan_en", "input", "hold", 182.2, 190.0, 7.8)]
+    failures = check.judge("shift SS", rows, [], check.UNBOUNDED_PESSIMISM["shift"])
+    assert len(failures) == 1 and "optimistic by 7.8" in failures[0]
+
+
 def test_optimistic_failures_come_first():
     rows = [("a", "input", "setup", 100.0, 80.0, -20.0), ("b", "output", "hold", 10.0, 17.0, 7.0)]
     failures = check.judge("func FF", rows, ["c setup"])
