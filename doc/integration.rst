@@ -249,21 +249,47 @@ specification, section 8.
 5.1 Modes
 ---------
 
-The tile has the two modes below, set by case analysis on ``scan_en``.
+The tile has the two modes below, each set by case analysis in its SDC.
 
-=========  ===========  =====================  ===================================
-Mode       clk period   ``scan_en`` (case)     Use
-=========  ===========  =====================  ===================================
-``func``   941 ps       0                      functional operation and capture
-``shift``  4.0 ns       1                      scan shift at 250 MHz
-=========  ===========  =====================  ===================================
+=========  ===========  ====================================  ===================================
+Mode       clk period   Held by case analysis                 Use
+=========  ===========  ====================================  ===================================
+``func``   941 ps       port ``scan_en`` at 0                 functional operation and capture
+``shift``  4.0 ns       ``SE`` of every scan flop at 1        scan shift at 250 MHz
+=========  ===========  ====================================  ===================================
 
-The two ``set_case_analysis`` commands on ``scan_en``, one in the SDC of
-each mode, are the only timing exceptions of the tile. Sign-off counted 2
-exceptions and no excepted endpoint in run 014. No path is false or
-multicycle, and the top needs no exception inside the tile beyond its own
-mode settings. In ``shift`` mode ``scan_en`` also
+These two ``set_case_analysis`` commands are the only timing exceptions of
+the tile. Sign-off counted 2 exceptions and no excepted endpoint in run
+014. No path is false or multicycle, and the top needs no exception inside
+the tile beyond its own mode settings. In ``shift`` mode ``scan_en`` also
 opens every clock gate through its test enable.
+
+The ``shift`` SDC holds the scan flops' ``SE`` pins rather than the port,
+because the port is also the test enable of the 15 unit clock gates, and
+OpenSTA passes no clock edge through a gate whose ``SE`` is held at 1. With
+the port free, every register is timed in ``shift``, and ``scan_en`` is
+timed from the port to the gates' test enables with the 1.6 ns input
+budget of section 6. OpenSTA on the compact tile's routed layout and SPEF
+of run 021 gives the figures below, with the 2,778 endpoints that a
+constant on the port left unconstrained (1,942 ``SI`` and 824 ``D`` pins
+of gated registers, and 12 read addresses of the reorder macros).
+
+=====================================  ==============  ==============
+Figure (``shift``)                     SS              FF
+=====================================  ==============  ==============
+Setup, worst                           1,326.9 ps      1,705.6 ps
+Hold, worst                            8.0 ps          6.4 ps
+Setup, worst at a gated ``SI``         3,649.8 ps      3,814.1 ps
+Hold, worst at a gated ``SI``          24.2 ps         6.4 ps
+Unconstrained endpoints                0               0
+=====================================  ==============  ==============
+
+The worst setup path runs from ``scan_en`` to the test enable of a clock
+gate. Releases 1.0 to 1.3 held the port instead. Their sign-off timed the
+gated registers all the same, since the command's own Liberty copy of the
+gate drops the condition that stops the edge, but the ``shift`` figures of
+the tile's own checks in those runs (sections 7 and 8) cover only the
+registers on the free clock.
 
 5.2 Scan chains
 ---------------
@@ -381,8 +407,9 @@ The netlist is written without fill, tap and decap cells. ASAP7 has one set
 of RC rules, so one SPEF serves every corner. The hand-off SDCs are the
 flow's constraints with the port budgets written out against the mean
 clock arrival of the registers on port paths, and they source no file. They
-are read back in OpenSTA on the netlist and SPEF, and their worst slacks
-and per-port slacks must equal those of the flow's SDC.
+are read back in OpenSTA on the netlist and SPEF, where they must leave no
+endpoint unconstrained in either mode, and their worst slacks and per-port
+slacks must equal those of the flow's SDC.
 
 Each mode's flow SDC and clock period come from make variables, which
 default to release 1.0's: ``VIEWS_SDC_func`` and ``VIEWS_SDC_shift`` name
@@ -426,14 +453,24 @@ uses the SS model in the FF comparison and must see it fail on output hold
 in each mode.
 
 In ``shift`` mode the same 149 input and 148 output checks are timed as in
-``func``, and on the layout of release 1.0 every difference equals the one
-at the same corner in ``func``. The arcs of the model do not depend on the
-period, and both modes check hold against a minimum budget of 0 ps. Setup
-slacks in ``shift`` are about 1.8 ns larger, and hold slacks move by a few
-ps only, because each mode counts its budgets from its own register nearest
-the mean clock arrival. Flat timing in ``shift`` does not time the
-registers behind clock gates (the ``shift`` SDC), so the comparison covers
-the checks that both sides time.
+``func``, and every difference equals the one at the same corner in
+``func``. The arcs of the model do not depend on the period, and both modes
+check hold against a minimum budget of 0 ps. Setup slacks in ``shift`` are
+about 1.8 ns larger, and hold slacks move by a few ps only, because each
+mode counts its budgets from its own register nearest the mean clock
+arrival.
+
+``scan_en`` is a 150th input check in ``shift``, where both sides leave it
+free. The flat tile times it to the test enables of the clock gates alone,
+since the ``shift`` SDC holds the scan flops' ``SE`` pins, while the
+model's ``scan_en`` arcs also come from those pins. The check therefore
+holds ``scan_en`` in ``shift`` to the optimistic limit only. On the compact
+tile's layout of run 021 the model was pessimistic there by 421.3 ps in setup
+and 232.0 ps in hold at SS (model hold slack -49.9 ps), and by 260.8 and
+150.7 ps at FF. A top that times ``scan_en`` in ``shift`` through the model
+sees these arcs. With ``scan_en`` held at the port, as in releases 1.0 to
+1.3, flat timing in ``shift`` left the registers behind the clock gates
+untimed, and the figures below cover the registers on the free clock only.
 
 The differences on the layout of run 014, by port group and check, are
 given below.
@@ -782,9 +819,10 @@ abstract has the compact outline, pin positions and straps, and the models
 carry the compact tile's timing, so neither can stand in for the views of
 releases 1.0 to 1.2, nor theirs for the compact tile's.
 
-The hand-off SDCs are made from release 1.0's constraints, unchanged, at
-941 ps in ``func`` and 4.0 ns in ``shift``, with the port budgets of
-section 6. The make variables of section 7 keep their defaults for the
+The hand-off SDCs are made from release 1.0's constraints at 941 ps in
+``func`` and 4.0 ns in ``shift``, with the port budgets of section 6. The
+``shift`` SDC as it stood at run 020 held ``scan_en`` at the port (section
+5.1). The make variables of section 7 keep their defaults for the
 compact tile. The model check compares the compact tile's models with its
 flat layout in both modes at SS and FF, and passed on run 020's layout.
 The LEF check's reject uses a damaged copy of the compact abstract of its

@@ -121,14 +121,15 @@ one iteration per cycle at II = 1 is unchanged.
 2.1 Modes
 ---------
 
-The tile has one clock, ``clk``, and the two modes listed below.
+The tile has one clock, ``clk``, and the two modes listed below. Each
+mode's SDC sets it by case analysis.
 
-=========  ===========  ===========  ==========================================
-Mode       clk period   ``scan_en``  Use
-=========  ===========  ===========  ==========================================
-``func``   941 ps       0            functional operation
-``shift``  4.0 ns       1            scan shift over 16 chains
-=========  ===========  ===========  ==========================================
+=========  ===========  ====================================  ===========================
+Mode       clk period   Held by case analysis                 Use
+=========  ===========  ====================================  ===========================
+``func``   941 ps       port ``scan_en`` at 0                 functional operation
+``shift``  4.0 ns       ``SE`` of every scan flop at 1        scan shift over 16 chains
+=========  ===========  ====================================  ===========================
 
 Scan replaces the flip-flops with ``SDFHx*`` cells. These cells have only a
 QN output, and the chains therefore invert. The flip-flops are stitched
@@ -136,6 +137,25 @@ after placement, in placement order, into 16 chains balanced to within one
 flip-flop. In ``shift`` mode ``scan_en`` also opens the clock gates through
 their test enable (``SE``). Flip-flops are LVT. Logic is LVT, with SLVT on
 critical paths up to 32% of the cells.
+
+The ``shift`` SDC leaves the port ``scan_en`` free. OpenSTA passes no clock
+edge through an ``ICGx2_ASAP7_75t_L`` whose ``SE`` is held at 1, so a
+constant on the port would leave the registers behind the 15 gates without
+a clock (2,778 unconstrained endpoints on the compact tile's routed
+layout of run 021). With the scan flops' own ``SE`` pins held instead, every register
+is timed in ``shift``, and ``scan_en`` is timed from the port to the gates'
+test enables with the ``shift`` input budget. The stage checks, the
+hand-off SDC check and the model check must find no unconstrained endpoint
+in either mode. The synthesized netlist has no scan flops yet, so there
+the ``shift`` SDC holds nothing and times every register on its D input.
+
+Releases 1.0 to 1.3 were built and signed off with ``scan_en`` held at the
+port. No stage of the flow reads the ``shift`` SDC, so their layouts do not
+depend on it, and the sign-off command timed their gated registers in full,
+because its own Liberty copy of the gate drops the condition that stops the
+edge. The ``shift`` figures of the project's own checks in those runs
+(stage checks, hand-off SDC check and model check) cover only the registers
+on the free clock.
 
 2.2 Clock gates and advance
 ---------------------------
