@@ -285,7 +285,10 @@ Unconstrained endpoints                0               0
 =====================================  ==============  ==============
 
 The worst setup path runs from ``scan_en`` to the test enable of a clock
-gate. Releases 1.0 to 1.3 held the port instead. Their sign-off timed the
+gate. The sign-off command's timing checks on the same layout with this SDC
+passed, with 1,327.5 and 1,706.9 ps of setup and 8.0 and 6.4 ps of hold in
+``shift`` at SS and FF, 2 exceptions and no unconstrained endpoint.
+Releases 1.0 to 1.3 held the port instead. Their sign-off timed the
 gated registers all the same, since the command's own Liberty copy of the
 gate drops the condition that stops the edge, but the ``shift`` figures of
 the tile's own checks in those runs (sections 7 and 8) cover only the
