@@ -274,6 +274,37 @@ off as before. C3 collects three figures of the plan that were corrected.
 +-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
 
 
+
+1.4 Faults found after release
+------------------------------
+
+Two faults were found in the released tile after release 1.3 and are
+listed in the table below with their failing case. Both reach every
+release. ECO 2 repairs the first in the RTL and the layouts (block
+specification, section 15), and the shift-mode constraints repair the
+second.
+
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+| ID    | Severity | Failing case                               | Fix                                  | Test or run                        |
++=======+==========+============================================+======================================+====================================+
+| F1    | high     | A loop at II = 1 keeps bank 0 busy with    | The half on the older beat takes the | test=fill_config, steps "low then  |
+|       |          | all four ports. A fill of words 1984 and   | bank and the other waits, grants are | high gap N" and its three sister   |
+|       |          | 1985 is followed at once by a fill of 103  | qualified by the win terms, and the  | steps (24 pairs, ECO 2's bench     |
+|       |          | and 104. The low half waits for 1984 while | fill and drain row selects by their  | patch); sign-off ``equiv`` of each |
+|       |          | the high half, done with 1985, asks for    | half's request (ECO 2)               | ECO 2 layout against the patched   |
+|       |          | 104 in the same bank. The bank writes the  |                                      | RTL                                |
+|       |          | low word, both halves are marked granted,  |                                      |                                    |
+|       |          | and word 104 is never written.             |                                      |                                    |
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+| F2    | high     | The shift SDC held the ``scan_en`` port at | Case analysis holds the scan flops'  | ``check_setup`` in both modes at   |
+|       |          | 1, which is also every clock gate's test   | SE pins, not the port. The stage     | every gate check, the hand-off SDC |
+|       |          | enable. OpenSTA passes no clock edge       | check, the hand-off SDC check and    | check and the model check, each    |
+|       |          | through an ICG whose SE is held at 1, so   | the model check require no           | seen to fail with the old SDC      |
+|       |          | the project's own timing checks left about | unconstrained endpoint in ``shift``, | (2,778 endpoints on run 021's      |
+|       |          | a third of the flop bits untimed in        | as in ``func``.                      | compact layout)                    |
+|       |          | ``shift`` and did not report it.           |                                      |                                    |
++-------+----------+--------------------------------------------+--------------------------------------+------------------------------------+
+
 2 Checks
 ========
 

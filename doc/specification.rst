@@ -1409,3 +1409,96 @@ registers of address generator 3 that it clocked were the tile's latest at
 317.7 ps. Placed beside the parent net's pin (run 021), the same four read
 278.7 to 279.0 ps after the first ECO stage. Port-register taps are
 unchanged.
+
+
+15 ECO 2: fill order in the request crossbar
+============================================
+
+ECO 2 repairs a fault of the request crossbar that every earlier release
+carries. The fill writer retires the two halves of a beat apart, and a half
+that is done with the oldest beat requests its word of the next beat. The
+crossbar took the two words in flight to be the two words of one beat,
+which always lie in two banks. When both halves asked one bank, the bank
+took the low half's row and data, and both halves were marked granted, so
+the high half's word was never written. Where only the high half asked, the
+bank's fill select still compared the low half's address without its
+valid, and could rewrite the low half's earlier word in place of the high
+word. A fill beside a running loop lost about one packet in a hundred this
+way, since the loop holds the busy bank while the other half moves on. The
+drain reader's row select had the same unqualified form, but its two
+halves always ask two banks.
+
+ECO 2 is made as a functional ECO on the final layout of each
+configuration, as ECO 1 was (section 12). Each source line has its own
+patch set, ``eco/eco2/base/`` on release 1.0's sources and ``eco/eco2/`` on
+release 1.1's patched copy, which the grade and the compact tile also
+build. make applies them to copies in ``build/eco2/src/``. Sections 1 to 14
+hold except as stated here.
+
+15.1 Logic
+----------
+
+The fill writer gains one output, ``high_older``, which is its ``low_done``
+flag. Halves that ask one bank are on two beats, and exactly one of them is
+done with the oldest beat, so ``high_older`` tells which half is older. The
+crossbar forms the terms below, and the half on the older beat takes the
+bank while the other waits.
+
+====================  ========================================================
+Term                  Definition
+====================  ========================================================
+``fill_same_bank``    both halves valid, with equal address bits [2:0]
+``fill_low_wins``     low half valid, and not (``fill_same_bank`` and
+                      ``high_older``)
+``fill_high_wins``    high half valid, and not (``fill_same_bank`` and
+                      not ``high_older``)
+====================  ========================================================
+
+A bank takes the low half's row and data only where ``fill_low_wins`` is
+high and the low address is in that bank, and the high half's otherwise.
+Each grant is qualified by its half's win term in place of its valid. The
+drain row select and the drain tag's high bit are qualified by the low
+half's request to that bank. No register is added, and the bank's request
+terms are unchanged.
+
+15.2 Netlist edit
+-----------------
+
+The edit gives the request crossbar a low fill address that points away
+from the high half's bank whenever the low half does not win, and win terms
+in place of the two valids. In the final database, the crossbar's loads of
+``fill_low_valid``, ``fill_high_valid``, ``fill_low_address[0]`` and
+``drain_low_address[0]`` are moved to new gates, which are given in the
+table below. The fill writer's own loads keep the original nets.
+
+==============================  =========================================================
+New net                         Function
+==============================  =========================================================
+``eco2_fill_same_bank``         ``fill_low_valid``, ``fill_high_valid`` and the three
+                                bank bits equal (three XNOR2 and one AND5)
+``eco2_fill_low_wins``          ``fill_low_valid`` and (not ``fill_same_bank`` or not
+                                ``low_done``), from the flag's QN
+``eco2_fill_high_wins``         ``fill_high_valid`` and (not ``fill_same_bank`` or
+                                ``low_done``)
+``eco2_fill_low_address_0``     ``fill_low_address[0]`` where the low half wins, the
+                                inverse of ``fill_high_address[0]`` where it does not
+``eco2_drain_low_address_0``    ``drain_low_address[0]`` where the low half is valid,
+                                the inverse of ``drain_high_address[0]`` where it is not
+==============================  =========================================================
+
+The crossbar then computes exactly the patched RTL's requests, grants and
+selects at every bank that has a fill or drain request. At a bank with no
+such request the fill or drain row, data and tag bit may differ, but the
+bank's request register takes them only through its fill or drain grant,
+so every register's next state is that of the patched RTL. Sign-off's
+equivalence check proves this against the patched RTL, synthesized with
+release 1.0's settings, and finds the unedited layout not equivalent.
+
+The 14 gates are LVT cells, placed at the centre of their pins and
+legalized with every cell of the start layout locked. The stages follow
+ECO 1's: the changed nets are routed in an incremental global and detailed
+route, timing is repaired on the extracted layout with a resize of any
+start cell reverted, and fill, extraction and the GDS follow. Each stage
+saves its database in ``build/eco2/NAME/``, and a released pin left
+without an access point (DRT-1231) is rerouted with its net on a second
+try, as in ECO 1.

@@ -117,6 +117,7 @@ endef
 $(eval $(call eco2_layout,base,build/final,constraints/procyon_tile_func.sdc))
 $(eval $(call eco2_layout,eco1,build/eco1/final,constraints/procyon_tile_func.sdc))
 $(eval $(call eco2_layout,compact,build/compact/final,constraints/procyon_tile_func.sdc))
+$(eval $(call eco2_layout,g1125,build/g1125/final,build/g1125/constraints/procyon_tile_func.sdc))
 
 # ---------------------------------------------------------------- sign-off
 
@@ -126,3 +127,5 @@ $(eval $(call eco2_layout,compact,build/compact/final,constraints/procyon_tile_f
 signoff: build/eco2/synth/base/1_synth.v build/eco2/src/base/design.json
 eco1-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/eco1/design.json
 compact-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/compact/design.json
+early: build/eco2/src/base/design.json
+compact-early: build/eco2/src/compact/design.json

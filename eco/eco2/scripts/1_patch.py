@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import os
+import re
 
 import odb
 
@@ -13,8 +14,9 @@ OUT    = f"{BUILD}/1_patch.odb"
 REPORT = f"{BUILD}/reports/1_patch.txt"
 ADDED  = f"{BUILD}/reports/1_patch.cells"
 PREFIX = "eco2_"
-XBAR   = "request_xbar/"
 LVT    = "_ASAP7_75t_L"
+SLVT   = "_ASAP7_75t_SL"
+STATEFUL = ("SDF", "DFF", "DHL", "DLL", "ICG")
 
 db = odb.dbDatabase.create()
 odb.read_db(db, START)
@@ -22,46 +24,175 @@ block = db.getChip().getBlock()
 lines = []
 
 
+def fail(message):
+    raise SystemExit(f"ECO2 FAIL: {message}")
+
+
 def net(name):
     found = block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
     if found is None:
-        raise SystemExit(f"ECO2 FAIL: net {name} not found in {START}")
+        fail(f"net {name} not found in {START}")
     return found
 
 
-def sinks(start):
-    """Input pins below a net, through buffers, each with the net that reaches it."""
-    result = []
-    pending = [start]
+def combinational(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not master.getName().startswith(STATEFUL)
+
+
+def input_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+
+
+def output_net(inst):
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if len(outputs) != 1 or outputs[0].getNet() is None:
+        return None
+    return outputs[0].getNet()
+
+
+def loads(current):
+    return [iterm for iterm in current.getITerms() if iterm.isInputSignal()]
+
+
+# ---------------------------------------------------------------- cone split
+
+# The crossbar decodes each half's bank from address bits [2:0], and the same
+# decode gates feed both the bank requests and the row and data selects. The
+# selects must see a new bit 0 while the requests keep the old one. The
+# decode cone of bit 0 is therefore split: a gate that feeds only selects is
+# moved to the new bit, a gate that feeds both is copied for the selects,
+# and a gate that feeds only requests and grants keeps its inputs.
+def family(name, kind):
+    name = name.replace("\\", "")
+    if re.fullmatch(rf"bank_{kind}_(row|data|high)\[\d+\]", name):
+        return "select"
+    match = re.fullmatch(r"bank_request\[(\d+)\]", name)
+    if match and int(match.group(1)) % 6 == (4 if kind == "fill" else 5):
+        return "request"
+    if name in (f"{kind}_low_granted", f"{kind}_high_granted"):
+        return "request"
+    return None
+
+
+def reached(inst, kind, depth=8):
+    """The output families that a gate's output reaches through gates."""
+    found = set()
+    pending = [(inst, 0)]
+    seen = set()
     while pending:
-        current = pending.pop()
-        for iterm in current.getITerms():
-            if not iterm.isInputSignal():
+        current, level = pending.pop()
+        out = output_net(current) if combinational(current) else None
+        if out is None or out.getName() in seen:
+            continue
+        seen.add(out.getName())
+        named = family(out.getName(), kind)
+        if named:
+            found.add(named)
+            continue
+        if level < depth:
+            pending += [(iterm.getInst(), level + 1) for iterm in loads(out)]
+    return found
+
+
+def split_cone(kind, bits, new_bit):
+    """Moves the selects of a half's bank decode onto new_bit."""
+    decode = {bit.getName(): bit for bit in bits}
+    moved = {bits[0].getName()}
+    order = []
+    done = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in list(decode):
+            for iterm in loads(decode[name]):
+                inst = iterm.getInst()
+                out = output_net(inst)
+                if inst.getName() in done or inst.getName().startswith(PREFIX):
+                    continue
+                if out is None or not combinational(inst):
+                    continue
+                pins = input_pins(inst)
+                if not all(pin.getNet().getName() in decode for pin in pins):
+                    continue
+                done.add(inst.getName())
+                decode[out.getName()] = out
+                if any(pin.getNet().getName() in moved for pin in pins):
+                    moved.add(out.getName())
+                    order.append(inst.getName())
+                changed = True
+
+    # Gates that read the moved decode with other inputs, by what they feed
+    consumers = []
+    for name in sorted(moved):
+        named = family(name, kind)
+        for iterm in loads(decode[name]):
+            inst = iterm.getInst()
+            if inst.getName() in done or inst.getName().startswith(PREFIX):
                 continue
-            master = iterm.getInst().getMaster().getName()
-            if master.startswith(("BUF", "HB")):
-                output = [pin for pin in iterm.getInst().getITerms() if pin.isOutputSignal()][0]
-                pending.append(output.getNet())
-            else:
-                result.append((iterm, current))
-    return result
+            role = {named} if named else reached(inst, kind)
+            if len(role) != 1:
+                fail(f"{inst.getName()}/{iterm.getMTerm().getName()} on {name} feeds "
+                     f"{sorted(role) or 'no known output'}")
+            consumers.append((iterm, name, role.pop()))
+
+    # What each decode gate feeds, from the outputs back
+    feeds = {name: set() for name in moved}
+    for _, name, role in consumers:
+        feeds[name].add(role)
+    for inst_name in reversed(order):
+        inst = block.findInst(inst_name)
+        out = output_net(inst).getName()
+        for pin in input_pins(inst):
+            if pin.getNet().getName() in feeds:
+                feeds[pin.getNet().getName()] |= feeds[out]
+
+    # Rewiring, from the address bit forward
+    select_net = {bits[0].getName(): new_bit}
+    copies = 0
+    for inst_name in order:
+        inst = block.findInst(inst_name)
+        out = output_net(inst)
+        role = feeds[out.getName()]
+        if "select" not in role:
+            continue
+        if role == {"select"}:
+            for pin in input_pins(inst):
+                if pin.getNet().getName() in select_net:
+                    target = select_net[pin.getNet().getName()]
+                    pin.disconnect()
+                    pin.connect(target)
+            select_net[out.getName()] = out
+            lines.append(f"  {kind} decode {inst_name} ({inst.getMaster().getName()}) moved to the new bit")
+            continue
+        copy = odb.dbInst_create(block, inst.getMaster(), f"{PREFIX}{kind}_select_{copies}_gate")
+        copy_out = odb.dbNet_create(block, f"{PREFIX}{kind}_select_{copies}")
+        copies += 1
+        for pin in input_pins(inst):
+            source = select_net.get(pin.getNet().getName(), pin.getNet())
+            copy.findITerm(pin.getMTerm().getName()).connect(source)
+        [iterm for iterm in copy.getITerms() if iterm.isOutputSignal()][0].connect(copy_out)
+        x, y = inst.getLocation()
+        copy.setLocation(x, y)
+        copy.setPlacementStatus("PLACED")
+        added.append(copy.getName())
+        select_net[out.getName()] = copy_out
+        lines.append(f"  {kind} decode {inst_name} ({inst.getMaster().getName()}) copied for the selects "
+                     f"as {copy.getName()}")
+
+    selects = 0
+    for iterm, name, role in consumers:
+        if role != "select" or select_net[name].getName() == name:
+            continue
+        iterm.disconnect()
+        iterm.connect(select_net[name])
+        selects += 1
+    requests = sum(1 for _, _, role in consumers if role == "request")
+    lines.append(f"{kind}: decode gates on bit 0 {len(order)}, copied {copies}, select pins moved {selects}, "
+                 f"request and grant pins kept {requests}")
 
 
-def moved_loads(name):
-    """The crossbar's loads of a fill writer or drain reader output."""
-    found = sinks(net(name))
-    ours = [(iterm, via) for iterm, via in found if iterm.getInst().getName().startswith(XBAR)]
-    others = [iterm for iterm, _ in found if not iterm.getInst().getName().startswith(XBAR)]
-    if not ours:
-        raise SystemExit(f"ECO2 FAIL: {name} has no load in the request crossbar")
-    for iterm, via in ours:
-        if via.getName() != net(name).getName():
-            raise SystemExit(f"ECO2 FAIL: {name} reaches {iterm.getInst().getName()} through a buffer, "
-                             f"which this patch does not split")
-    lines.append(f"{name}: {len(ours)} crossbar loads moved, {len(others)} other loads kept")
-    lines.extend(f"  moved {iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm, _ in ours)
-    return [iterm for iterm, _ in ours]
-
+# ---------------------------------------------------------------- new gates
 
 def center_of(iterms):
     xs, ys = [], []
@@ -75,25 +206,26 @@ def center_of(iterms):
 added = []
 
 
-def gate(name, master, inputs, loads=()):
+def gate(name, master, inputs, moved=(), flavour=LVT):
     """A new gate on the given input nets, its output net named after it."""
-    inst = odb.dbInst_create(block, db.findMaster(master + LVT), f"{PREFIX}{name}_gate")
+    master = master + flavour
+    inst = odb.dbInst_create(block, db.findMaster(master), f"{PREFIX}{name}_gate")
     if inst is None:
-        raise SystemExit(f"ECO2 FAIL: could not create {PREFIX}{name}_gate ({master})")
+        fail(f"could not create {PREFIX}{name}_gate ({master})")
     output = odb.dbNet_create(block, PREFIX + name)
-    neighbours = list(loads)
+    neighbours = list(moved)
     for pin, source in inputs.items():
         inst.findITerm(pin).connect(source)
         neighbours += [iterm for iterm in source.getITerms() if iterm.isOutputSignal()]
     inst.findITerm("Y").connect(output)
-    for iterm in loads:
+    for iterm in moved:
         iterm.disconnect()
         iterm.connect(output)
     x, y = center_of(neighbours)
     inst.setLocation(x, y)
     inst.setPlacementStatus("PLACED")
     added.append(inst.getName())
-    lines.append(f"added {inst.getName()} {master + LVT} at {x / 1000:.3f} {y / 1000:.3f} um")
+    lines.append(f"added {inst.getName()} {master} at {x / 1000:.3f} {y / 1000:.3f} um")
     return output
 
 
@@ -103,54 +235,60 @@ low_valid   = net("fill_low_valid")
 high_valid  = net("fill_high_valid")
 low_bank    = [net(f"fill_low_address[{bit}]") for bit in range(3)]
 high_bank   = [net(f"fill_high_address[{bit}]") for bit in range(3)]
+low_grant   = net("fill_low_granted")
+high_grant  = net("fill_high_granted")
 drain_valid = net("drain_low_valid")
-drain_low   = net("drain_low_address[0]")
+drain_bank  = [net(f"drain_low_address[{bit}]") for bit in range(3)]
 drain_high  = net("drain_high_address[0]")
 
 done_flops = [inst for inst in block.getInsts() if inst.getName().startswith("fill_writer/low_done")]
 if len(done_flops) != 1 or done_flops[0].findITerm("QN") is None:
-    raise SystemExit(f"ECO2 FAIL: expected one fill writer low_done flop with QN, found "
-                     f"{[inst.getName() for inst in done_flops]}")
+    fail(f"expected one fill writer low_done flop with QN, found {[inst.getName() for inst in done_flops]}")
 low_done_n = done_flops[0].findITerm("QN").getNet()
 lines.append(f"low_done flop {done_flops[0].getName()} ({done_flops[0].getMaster().getName()}), "
              f"QN net {low_done_n.getName()}")
 
-# Loads are taken before any gate is added, so that the new gates keep the
-# original nets.
-low_valid_loads  = moved_loads("fill_low_valid")
-high_valid_loads = moved_loads("fill_high_valid")
-low_bank_loads   = moved_loads("fill_low_address[0]")
-drain_bank_loads = moved_loads("drain_low_address[0]")
+low_grant_loads  = loads(low_grant)
+high_grant_loads = loads(high_grant)
 
 # ---------------------------------------------------------------- fill halves in one bank
 
 # Halves in one bank are on two beats, and the one whose beat is older wins:
-# the high half when the low half is done with the oldest beat.
-equal = [gate(f"fill_bank_equal_{bit}", "XNOR2x1", {"A": low_bank[bit], "B": high_bank[bit]}) for bit in range(3)]
-same_bank = gate("fill_same_bank", "AND5x1",
-                 {"A": low_valid, "B": high_valid, "C": equal[0], "D": equal[1], "E": equal[2]})
-same_bank_n = gate("fill_same_bank_n", "INVx1", {"A": same_bank})
+# the high half when the low half is done with the oldest beat. The low
+# address seen by the selects flips bit 0 where the low half does not win
+# and its bank is the high half's, so that bank selects the high half. The
+# flip lies on the select path after the late address bits, so its gates
+# are SLVT.
+equal = [gate(f"fill_bank_equal_{bit}", "XNOR2x2", {"A": low_bank[bit], "B": high_bank[bit]}, flavour=SLVT)
+         for bit in range(3)]
 low_done = gate("fill_low_done", "INVx1", {"A": low_done_n})
+high_older_n = gate("fill_high_older_n", "NAND2x1", {"A": high_valid, "B": low_done})
+low_loses = gate("fill_low_loses", "NAND2x1", {"A": low_valid, "B": high_older_n})
+flip = gate("fill_select_flip", "AND4x2", {"A": equal[0], "B": equal[1], "C": equal[2], "D": low_loses},
+            flavour=SLVT)
+low_select_bit = gate("fill_low_select_0", "XOR2x2", {"A": low_bank[0], "B": flip}, flavour=SLVT)
 
-low_wins = gate("fill_low_wins", "OA21x2", {"A1": same_bank_n, "A2": low_done_n, "B": low_valid},
-                low_valid_loads)
-gate("fill_high_wins", "OA21x2", {"A1": same_bank_n, "A2": low_done, "B": high_valid}, high_valid_loads)
+# A grant reaches only the half that takes the bank.
+same_bank = gate("fill_bank_equal", "AND3x1", {"A": equal[0], "B": equal[1], "C": equal[2]})
+high_older = gate("fill_high_older", "AND2x2", {"A": high_valid, "B": low_done})
+low_older = gate("fill_low_older", "AND2x2", {"A": low_valid, "B": low_done_n})
+low_keeps = gate("fill_low_keeps", "NAND2x1", {"A": same_bank, "B": high_older})
+high_keeps = gate("fill_high_keeps", "NAND2x1", {"A": same_bank, "B": low_older})
+gate("fill_low_granted", "AND2x2", {"A": low_grant, "B": low_keeps}, low_grant_loads)
+gate("fill_high_granted", "AND2x2", {"A": high_grant, "B": high_keeps}, high_grant_loads)
 
-# A half that loses its bank takes the next bank in the crossbar's decode,
-# so the bank that it shares selects the winning half's row and data.
-low_wins_n = gate("fill_low_wins_n", "INVx1", {"A": low_wins})
-high_bank_n = gate("fill_high_address_n_0", "INVx1", {"A": high_bank[0]})
-gate("fill_low_address_0", "AO22x1", {"A1": low_wins, "A2": low_bank[0], "B1": low_wins_n, "B2": high_bank_n},
-     low_bank_loads)
+split_cone("fill", low_bank, low_select_bit)
 
 # ---------------------------------------------------------------- drain select
 
-# An idle low half of the drain reader likewise points away from the high
-# half's bank.
+# An idle low half of the drain reader points away from the high half's
+# bank in the selects.
 drain_valid_n = gate("drain_low_valid_n", "INVx1", {"A": drain_valid})
 drain_high_n = gate("drain_high_address_n_0", "INVx1", {"A": drain_high})
-gate("drain_low_address_0", "AO22x1", {"A1": drain_valid, "A2": drain_low, "B1": drain_valid_n, "B2": drain_high_n},
-     drain_bank_loads)
+drain_select_bit = gate("drain_low_select_0", "AO22x1",
+                        {"A1": drain_valid, "A2": drain_bank[0], "B1": drain_valid_n, "B2": drain_high_n})
+
+split_cone("drain", drain_bank, drain_select_bit)
 
 # ---------------------------------------------------------------- output
 
