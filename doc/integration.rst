@@ -288,11 +288,6 @@ The worst setup path runs from ``scan_en`` to the test enable of a clock
 gate. The sign-off command's timing checks on the same layout with this SDC
 passed, with 1,327.5 and 1,706.9 ps of setup and 8.0 and 6.4 ps of hold in
 ``shift`` at SS and FF, 2 exceptions and no unconstrained endpoint.
-Releases 1.0 to 1.3 held the port instead. Their sign-off timed the
-gated registers all the same, since the command's own Liberty copy of the
-gate drops the condition that stops the edge, but the ``shift`` figures of
-the tile's own checks in those runs (sections 7 and 8) cover only the
-registers on the free clock.
 
 5.2 Scan chains
 ---------------
@@ -471,9 +466,7 @@ holds ``scan_en`` in ``shift`` to the optimistic limit only. On the compact
 tile's layout of run 021 the model was pessimistic there by 421.3 ps in setup
 and 232.0 ps in hold at SS (model hold slack -49.9 ps), and by 260.8 and
 150.7 ps at FF. A top that times ``scan_en`` in ``shift`` through the model
-sees these arcs. With ``scan_en`` held at the port, as in releases 1.0 to
-1.3, flat timing in ``shift`` left the registers behind the clock gates
-untimed, and the figures below cover the registers on the free clock only.
+sees these arcs.
 
 The differences on the layout of run 014, by port group and check, are
 given below.
@@ -824,9 +817,8 @@ releases 1.0 to 1.2, nor theirs for the compact tile's.
 
 The hand-off SDCs are made from release 1.0's constraints at 941 ps in
 ``func`` and 4.0 ns in ``shift``, with the port budgets of section 6. The
-``shift`` SDC as it stood at run 020 held ``scan_en`` at the port (section
-5.1). The make variables of section 7 keep their defaults for the
-compact tile. The model check compares the compact tile's models with its
+make variables of section 7 keep their defaults for the compact tile. The
+model check compares the compact tile's models with its
 flat layout in both modes at SS and FF, and passed on run 020's layout.
 The LEF check's reject uses a damaged copy of the compact abstract of its
 own, since the compact pins stand elsewhere than release 1.0's.

@@ -142,20 +142,15 @@ The ``shift`` SDC leaves the port ``scan_en`` free. OpenSTA passes no clock
 edge through an ``ICGx2_ASAP7_75t_L`` whose ``SE`` is held at 1, so a
 constant on the port would leave the registers behind the 15 gates without
 a clock (2,778 unconstrained endpoints on the compact tile's routed
-layout of run 021). With the scan flops' own ``SE`` pins held instead, every register
-is timed in ``shift``, and ``scan_en`` is timed from the port to the gates'
+layout of run 021). With the scan flops' own ``SE`` pins held instead,
+every register is timed in ``shift``, and ``scan_en`` is timed from the port to the gates'
 test enables with the ``shift`` input budget. The stage checks, the
 hand-off SDC check and the model check must find no unconstrained endpoint
 in either mode. The synthesized netlist has no scan flops yet, so there
 the ``shift`` SDC holds nothing and times every register on its D input.
 
-Releases 1.0 to 1.3 were built and signed off with ``scan_en`` held at the
-port. No stage of the flow reads the ``shift`` SDC, so their layouts do not
-depend on it, and the sign-off command timed their gated registers in full,
-because its own Liberty copy of the gate drops the condition that stops the
-edge. The ``shift`` figures of the project's own checks in those runs
-(stage checks, hand-off SDC check and model check) cover only the registers
-on the free clock.
+No stage of the flow reads the ``shift`` SDC, so the layouts do not depend
+on it.
 
 2.2 Clock gates and advance
 ---------------------------
@@ -1423,9 +1418,8 @@ took the low half's row and data, and both halves were marked granted, so
 the high half's word was never written. Where only the high half asked, the
 bank's fill select still compared the low half's address without its
 valid, and could rewrite the low half's earlier word in place of the high
-word. A fill beside a running loop lost about one packet in a hundred this
-way, since the loop holds the busy bank while the other half moves on. The
-drain reader's row select had the same unqualified form, but its two
+word. Both cases need a loop that holds one bank while a fill's other half
+moves on to the next beat. The drain reader's row select had the same unqualified form, but its two
 halves always ask two banks.
 
 ECO 2 is made as a functional ECO on the final layout of each
@@ -1464,41 +1458,58 @@ terms are unchanged.
 15.2 Netlist edit
 -----------------
 
-The edit gives the request crossbar a low fill address that points away
-from the high half's bank whenever the low half does not win, and win terms
-in place of the two valids. In the final database, the crossbar's loads of
-``fill_low_valid``, ``fill_high_valid``, ``fill_low_address[0]`` and
-``drain_low_address[0]`` are moved to new gates, which are given in the
-table below. The fill writer's own loads keep the original nets.
+In the synthesized layout the crossbar decodes each half's bank from its
+address bits [2:0], and the same decode gates feed the bank requests, the
+grants and the row and data selects. The edit leaves the requests and
+grants on their nets, so that the request path to the bank arbiters keeps
+its timing, and gives the selects a low address whose bit 0 is flipped
+where the low half does not win and its bank is the high half's. That bank
+then selects the high half. The new gates are given in the table below.
 
-==============================  =========================================================
-New net                         Function
-==============================  =========================================================
-``eco2_fill_same_bank``         ``fill_low_valid``, ``fill_high_valid`` and the three
-                                bank bits equal (three XNOR2 and one AND5)
-``eco2_fill_low_wins``          ``fill_low_valid`` and (not ``fill_same_bank`` or not
-                                ``low_done``), from the flag's QN
-``eco2_fill_high_wins``         ``fill_high_valid`` and (not ``fill_same_bank`` or
-                                ``low_done``)
-``eco2_fill_low_address_0``     ``fill_low_address[0]`` where the low half wins, the
-                                inverse of ``fill_high_address[0]`` where it does not
-``eco2_drain_low_address_0``    ``drain_low_address[0]`` where the low half is valid,
-                                the inverse of ``drain_high_address[0]`` where it is not
-==============================  =========================================================
+==================================  =====================================================
+New net                             Function
+==================================  =====================================================
+``eco2_fill_bank_equal_0`` to       low and high fill address bit 0, 1 and 2 equal
+``_2``                              (XNOR2, SLVT)
+``eco2_fill_low_loses``             low half not valid, or high half valid with
+                                    ``low_done`` high (the high half is older)
+``eco2_fill_select_flip``           the three bits equal and ``eco2_fill_low_loses``
+                                    (AND4, SLVT)
+``eco2_fill_low_select_0``          ``fill_low_address[0]`` XOR the flip (XOR2, SLVT)
+``eco2_fill_low_granted``,          each grant ANDed with the inverse of "same bank and
+``eco2_fill_high_granted``          the other half older"
+``eco2_drain_low_select_0``         ``drain_low_address[0]`` where the low half is
+                                    valid, the inverse of ``drain_high_address[0]``
+                                    where it is not
+==================================  =====================================================
 
-The crossbar then computes exactly the patched RTL's requests, grants and
-selects at every bank that has a fill or drain request. At a bank with no
-such request the fill or drain row, data and tag bit may differ, but the
-bank's request register takes them only through its fill or drain grant,
-so every register's next state is that of the patched RTL. Sign-off's
-equivalence check proves this against the patched RTL, synthesized with
-release 1.0's settings, and finds the unedited layout not equivalent.
+The decode cone of address bit 0 is then split by what each gate feeds. A
+gate whose inputs are only decode nets belongs to the decode, and a gate
+with other inputs, such as a mux cell with data inputs or a request AND
+with the valid, is a consumer. Each consumer is classed by the named nets
+that it reaches, ``bank_fill_row``, ``bank_fill_data``, ``bank_drain_row``
+and ``bank_drain_high`` as a select, and the fill or drain bits of
+``bank_request`` and the grants as a request. A decode gate that feeds
+only selects is moved to the new bit 0, and one that feeds both is copied
+for the selects. A consumer that reaches both, or neither, stops the edit.
+On the compact tile's layout the fill cone has 43 gates on bit 0, of
+which 7 are copied, and the drain cone 21, of which 8 are copied. The edit
+adds 33 cells.
 
-The 14 gates are LVT cells, placed at the centre of their pins and
-legalized with every cell of the start layout locked. The stages follow
-ECO 1's: the changed nets are routed in an incremental global and detailed
-route, timing is repaired on the extracted layout with a resize of any
-start cell reverted, and fill, extraction and the GDS follow. Each stage
-saves its database in ``build/eco2/NAME/``, and a released pin left
-without an access point (DRT-1231) is rerouted with its net on a second
-try, as in ECO 1.
+The crossbar then computes exactly the patched RTL's requests and grants,
+and the patched row, data and tag selects at every bank that has a fill or
+drain request. At a bank with no such request a select may differ, but the
+bank's request register takes the fill or drain row, data and tag only
+through its fill or drain grant, so every register's next state is that of
+the patched RTL. Sign-off's equivalence check proves this against the
+patched RTL, synthesized with release 1.0's settings, and finds 588
+registers of the unedited layout different (the bank request registers
+and four fill writer flags).
+
+The new gates are placed at the centre of their pins and legalized with
+every cell of the start layout locked. The stages follow ECO 1's: the
+changed nets are routed in an incremental global and detailed route,
+timing is repaired on the extracted layout with a resize of any start cell
+reverted, and fill, extraction and the GDS follow. Each stage saves its
+database in ``build/eco2/NAME/``, and a start pin left without an access
+point (DRT-1231) is rerouted with its net on a second try, as in ECO 1.
