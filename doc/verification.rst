@@ -293,3 +293,51 @@ of section 3. Its mutants were caught 29 of 30 over all modules and 20 of
 section 3. The grade's own final checks flushed all 16 chains of its final
 netlist. No timing patch was made to the RTL, so the grade's RTL is
 release 1.1's.
+
+7 ECO 2: fill order
+===================
+
+ECO 2 (block specification, section 15) adds one step to ``test=fill_config``
+on both source lines, as a patch of the model, the vector generator, the
+testbench and the vectors, which make applies to the copies in
+``build/eco2/src/``. The run keeps its name and place in the locked run
+list. After its release 1.0 steps, 24 pairs of one-beat fill packets follow
+the start of an II = 1 loop whose four ports ask bank 0 in every cycle of
+its 150-cycle schedule. Each pair has one word of each packet in bank 0 and
+is drained at once, and both fill regions are drained again at the end.
+The run grows from 3,158 to 19,027 cycles. The steps are given in the table
+below.
+
+========================================  ============================================  =========
+Step                                      Content                                       Findings
+========================================  ============================================  =========
+low then high gap N                       the first packet's low word and the second    F1
+                                          packet's high word in bank 0, words 1984 and
+                                          1985 then 103 and 104 at N = 0, eight words
+                                          lower or higher for each later pair
+high then low gap N                       the first packet's high word and the second   F1
+                                          packet's low word in bank 0
+one word low then high gap N,             one bank 0 word written by both packets; the  F1
+one word high then low gap N              later value must stay
+fill pairs, final drains                  drains of 200 words at 0x700 and 192 at
+                                          0x060, which tell a lost word from a late one
+========================================  ============================================  =========
+
+N is 0, 1, 2, 3, 5 or 160 idle cycles between the loop start and the first
+packet. The release 1.0 line runs the same records without step labels.
+The generator stops if the model drains a pair out of stream order, and a
+model unit test covers the same rule (``make eco2-model-test``). ``make
+eco2-cases`` regenerates the vectors of both lines and finds them equal to
+the patched copies.
+
+On the unrepaired RTL of either line the run fails at its first pair:
+cycle 4,033, output beat 410, where the second drain returns C and the old
+contents of word 104. With ``NSLOTS`` = 10 the first failure is at cycle
+4,077. Three faults planted by hand in a scratch copy of the repaired RTL
+failed the run: the stale low address still selected, the newer half
+winning, and grants not qualified by the win terms. No committed target
+plants them. On the repaired release 1.0 line, coverage reaches 99.7% of
+lines (631 of 633) and 98.7% of branches (298 of 302), and mutants of seed
+1 are caught 29 of 30 and 20 of 20. The one mutant of that draw in the new
+logic (``fill_high_granted``) is caught, and the survivor is the held drain
+path of section 3.
