@@ -241,12 +241,23 @@ drain_valid = net("drain_low_valid")
 drain_bank  = [net(f"drain_low_address[{bit}]") for bit in range(3)]
 drain_high  = net("drain_high_address[0]")
 
-done_flops = [inst for inst in block.getInsts() if inst.getName().startswith("fill_writer/low_done")]
-if len(done_flops) != 1 or done_flops[0].findITerm("QN") is None:
-    fail(f"expected one fill writer low_done flop with QN, found {[inst.getName() for inst in done_flops]}")
-low_done_n = done_flops[0].findITerm("QN").getNet()
-lines.append(f"low_done flop {done_flops[0].getName()} ({done_flops[0].getMaster().getName()}), "
-             f"QN net {low_done_n.getName()}")
+def register(name):
+    """The QN net of a fill writer register, which is its inverse."""
+    found = [inst for inst in block.getInsts()
+             if inst.getName().replace("\\", "").startswith(f"fill_writer/{name}$")]
+    if len(found) != 1 or found[0].findITerm("QN") is None:
+        fail(f"expected one fill writer register {name} with QN, found {[inst.getName() for inst in found]}")
+    lines.append(f"register {name}: {found[0].getName()} ({found[0].getMaster().getName()}), "
+                 f"QN net {found[0].findITerm('QN').getNet().getName()}")
+    return found[0].findITerm("QN").getNet()
+
+
+low_done_n     = register("low_done")
+high_done_n    = register("high_done")
+low_pointer_n  = register("low_pointer")
+high_pointer_n = register("high_pointer")
+entry_n        = {(kind, entry, bit): register(f"{kind}[{entry}][{bit}]")
+                  for kind in ("address", "next_address") for entry in range(2) for bit in (1, 2)}
 
 low_grant_loads  = loads(low_grant)
 high_grant_loads = loads(high_grant)
@@ -256,19 +267,43 @@ high_grant_loads = loads(high_grant)
 # Halves in one bank are on two beats, and the one whose beat is older wins:
 # the high half when the low half is done with the oldest beat. The low
 # address seen by the selects flips bit 0 where the low half does not win
-# and its bank is the high half's, so that bank selects the high half. The
-# flip lies on the select path after the late address bits, so its gates
-# are SLVT.
-equal = [gate(f"fill_bank_equal_{bit}", "XNOR2x2", {"A": low_bank[bit], "B": high_bank[bit]}, flavour=SLVT)
-         for bit in range(3)]
+# and its bank is the high half's, so that bank selects the high half.
+#
+# The address bits reach the crossbar late, through the fill writer's entry
+# selects, so bits 2 and 1 are compared on the entry registers, for each of
+# the four entry pairs, and the pair is picked by the two selects (low
+# pointer XOR low done, high pointer XOR high done). Where those bits are
+# equal and the low half loses, bit 0 takes the inverse of the high half's,
+# which flips it exactly where the banks are equal.
 low_done = gate("fill_low_done", "INVx1", {"A": low_done_n})
 high_older_n = gate("fill_high_older_n", "NAND2x1", {"A": high_valid, "B": low_done})
 low_loses = gate("fill_low_loses", "NAND2x1", {"A": low_valid, "B": high_older_n})
-flip = gate("fill_select_flip", "AND4x2", {"A": equal[0], "B": equal[1], "C": equal[2], "D": low_loses},
-            flavour=SLVT)
-low_select_bit = gate("fill_low_select_0", "XOR2x2", {"A": low_bank[0], "B": flip}, flavour=SLVT)
+
+pair_equal = {}
+for low_entry in range(2):
+    for high_entry in range(2):
+        bits = [gate(f"fill_entry_equal_{low_entry}{high_entry}_{bit}", "XNOR2x1",
+                     {"A": entry_n[("address", low_entry, bit)], "B": entry_n[("next_address", high_entry, bit)]})
+                for bit in (1, 2)]
+        pair_equal[(low_entry, high_entry)] = gate(f"fill_entry_equal_{low_entry}{high_entry}", "AND2x2",
+                                                   {"A": bits[0], "B": bits[1]})
+low_select = gate("fill_low_entry", "XOR2x1", {"A": low_pointer_n, "B": low_done_n})
+high_select = gate("fill_high_entry", "XOR2x1", {"A": high_pointer_n, "B": high_done_n})
+low_select_n = gate("fill_low_entry_n", "INVx1", {"A": low_select})
+high_select_n = gate("fill_high_entry_n", "INVx1", {"A": high_select})
+by_low = [gate(f"fill_entry_equal_{low_entry}x", "AO22x1",
+               {"A1": high_select_n, "A2": pair_equal[(low_entry, 0)],
+                "B1": high_select, "B2": pair_equal[(low_entry, 1)]}) for low_entry in range(2)]
+upper_equal = gate("fill_upper_bits_equal", "AO22x1",
+                   {"A1": low_select_n, "A2": by_low[0], "B1": low_select, "B2": by_low[1]})
+flip = gate("fill_select_flip", "AND2x2", {"A": upper_equal, "B": low_loses})
+flip_n = gate("fill_select_flip_n", "INVx1", {"A": flip})
+high_bank_n = gate("fill_high_address_n_0", "INVx1", {"A": high_bank[0]})
+low_select_bit = gate("fill_low_select_0", "AO22x2",
+                      {"A1": flip, "A2": high_bank_n, "B1": flip_n, "B2": low_bank[0]}, flavour=SLVT)
 
 # A grant reaches only the half that takes the bank.
+equal = [gate(f"fill_bank_equal_{bit}", "XNOR2x1", {"A": low_bank[bit], "B": high_bank[bit]}) for bit in range(3)]
 same_bank = gate("fill_bank_equal", "AND3x1", {"A": equal[0], "B": equal[1], "C": equal[2]})
 high_older = gate("fill_high_older", "AND2x2", {"A": high_valid, "B": low_done})
 low_older = gate("fill_low_older", "AND2x2", {"A": low_valid, "B": low_done_n})
