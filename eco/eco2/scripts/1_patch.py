@@ -302,9 +302,11 @@ high_bank_n = gate("fill_high_address_n_0", "INVx1", {"A": high_bank[0]})
 low_select_bit = gate("fill_low_select_0", "AO22x2",
                       {"A1": flip, "A2": high_bank_n, "B1": flip_n, "B2": low_bank[0]}, flavour=SLVT)
 
-# A grant reaches only the half that takes the bank.
-equal = [gate(f"fill_bank_equal_{bit}", "XNOR2x1", {"A": low_bank[bit], "B": high_bank[bit]}) for bit in range(3)]
-same_bank = gate("fill_bank_equal", "AND3x1", {"A": equal[0], "B": equal[1], "C": equal[2]})
+# A grant reaches only the half that takes the bank. Bits 2 and 1 come
+# from the entry registers as above, which keeps new loads off the late
+# address bits.
+lowest_equal = gate("fill_bank_equal_0", "XNOR2x1", {"A": low_bank[0], "B": high_bank[0]})
+same_bank = gate("fill_bank_equal", "AND2x2", {"A": upper_equal, "B": lowest_equal})
 high_older = gate("fill_high_older", "AND2x2", {"A": high_valid, "B": low_done})
 low_older = gate("fill_low_older", "AND2x2", {"A": low_valid, "B": low_done_n})
 low_keeps = gate("fill_low_keeps", "NAND2x1", {"A": same_bank, "B": high_older})
