@@ -56,10 +56,13 @@ start = "build/compact/final/6_final.odb"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ---------------------------------------------------------------- goals
-# Estimates made before the first routed ECO 2, as for release 1.0.
+# The patch adds about 55 gates (52 on the compact tile's layout, 51 on
+# release 1.0's), and the repair up to about 30 buffers. Its changed nets
+# are about 80, with the repair's nets and the neighbours that the
+# detailed router moves.
 [[goal]]
 figure = "cells_added"
-max    = 50
+max    = 90
 
 [[goal]]
 figure = "nets_rerouted"

@@ -34,7 +34,7 @@ lanes). Placement has not changed since.
 
 ## Releases
 
-Four releases stand in this repository. The repository carries no tags,
+Six releases stand in this repository. The repository carries no tags,
 so each is named by its commit.
 
 | Release | Commit | Content | Sign-off |
@@ -42,27 +42,41 @@ so each is named by its commit.
 | 1.0 | 6f6325c | the tile as built from the frozen RTL (run 014) | **SIGNOFF PASS**, rebuilt and signed off again in runs 015 and 017; signed off again in runs 019 and 020 |
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017, 019 and 020 |
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in runs 019 and 020 |
-| 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps, and a rebuild on the present machine gives another layout (run 021, `tb/pending`) |
+| 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps, and a rebuild on the present machine gives another layout (run 021) |
+| 1.0.1 | @BASE_COMMIT@ | release 1.0's layout, rebuilt here, with ECO 2: fill halves of two beats in one bank written in stream order; shift-mode constraints that time the registers behind the clock gates (run 022) | @BASE_SIGNOFF@ |
+| 1.3.1 | @COMPACT_COMMIT@ | the compact tile's layout of run 021 with ECO 2 and the same constraints (run 022) | @COMPACT_SIGNOFF@ |
 
-Release 1.0 is built by `make signoff`, and its RTL, scripts and
-constraints are unchanged in releases 1.1 and 1.2. Release 1.1 is built by `make
-eco1-signoff`, which runs release 1.0's stages, then the ECO on release
-1.0's final database, the ECO's views, the sign-off command with
-`signoff/procyon_tile_eco1.toml`, and the project's own final checks on the
-ECO's layout. The ECO's changes to the RTL, model, testbench and vectors
-are patches in `eco/eco1/`, applied by make to a copy in `build/eco1/src/`
-(`doc/specification.rst` section 12). Release 1.2 is built by `make
-g1125-signoff`: release 1.1's patched sources copied to `build/g1125/src/`,
+Releases 1.0 to 1.3 lose a fill word when the two halves of the fill
+writer ask one bank while a loop runs (ECO 2 below). Releases 1.0.1 and
+1.3.1 repair it. Release 1.1 with ECO 2 (`make eco1-signoff`) is scripted
+but was not yet built, and the 1.125 GHz grade has no ECO 2 yet, so
+releases 1.1 and 1.2 still carry the fault (`tb/pending`).
+
+`make signoff` builds release 1.0.1: release 1.0's stages from the frozen
+RTL, ECO 2 on release 1.0's final database, the views, the sign-off command
+with `signoff/procyon_tile.toml`, and the project's own final checks on the
+ECO's layout. `make compact-signoff` builds release 1.3.1 in the same way
+from the compact tile's stages. `make eco1-signoff` builds release 1.0's
+stages, ECO 1 on its final database and ECO 2 on ECO 1's, and signs the
+result off with `signoff/procyon_tile_eco1.toml`. Each ECO's changes to the
+RTL, model, testbench and vectors are patches in `eco/eco1/` and `eco/eco2/`,
+applied by make to copies in `build/eco1/src/` and `build/eco2/src/`
+(`doc/specification.rst` sections 12 and 15), so release 1.0's RTL, scripts
+and stage constraints stay as frozen. `make g1125-signoff` builds release
+1.2 as before: release 1.1's patched sources copied to `build/g1125/src/`,
 synthesis at 888 ps, release 1.0's outline and floorplan stages, its own
 clock tree, release 1.0's routing and ECO stages, the grade's views, the
 sign-off command with `signoff/procyon_tile_1125.toml`, and the grade's own
-final checks (`doc/specification.rst` section 13). Release 1.3 is built by
-`make compact-signoff`: release 1.1's patched sources copied to
+final checks (`doc/specification.rst` section 13). The compact tile's own
+stages are those of release 1.3: release 1.1's patched sources copied to
 `build/compact/src/`, synthesis at 941 ps with release 1.0's constraints,
 the compact outline and floorplan, the compact tile's own clock tree
-script, global route, ECO and clean-up stages, its views, the sign-off command
-with `signoff/procyon_tile_compact.toml`, and its own final checks
-(`doc/specification.rst` section 14).
+script, global route, ECO and clean-up stages (`doc/specification.rst`
+section 14).
+
+### ECO 2: releases 1.0.1 and 1.3.1
+
+@ECO2_SECTION@
 
 ### Release 1.3
 
