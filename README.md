@@ -76,7 +76,35 @@ section 14).
 
 ### ECO 2: releases 1.0.1 and 1.3.1
 
-@ECO2_SECTION@
+ECO 2 repairs two faults that every earlier release carries. In the
+request crossbar, the fill writer's two halves could ask one bank for
+words of two beats while a loop held other banks, and the bank wrote one
+word but marked both done, so a fill word was lost
+(`doc/design_review.rst` F1). The `shift` SDC held the port `scan_en`,
+which is also the clock gates' test enable, so the project's own OpenSTA
+checks left the registers behind the gates untimed in `shift` (F2);
+sign-off timed them all along. The RTL repair is a patch of each source
+line, and the layouts get it by a functional ECO on their final databases
+(`doc/specification.rst` section 15). The `shift` SDC now holds the scan
+flops' SE pins (`doc/specification.rst` section 2.1,
+`doc/integration.rst` section 5.1).
+
+The testbench gains a step in `test=fill_config`: 24 pairs of one-beat
+fills beside a loop that keeps bank 0 busy with all four ports, each
+drained at once (`doc/verification.rst` section 7). It fails on the
+released RTL of both lines at its first pair, cycle 4,033, and passes on
+the repaired RTL, RTL and netlists alike under sign-off. The netlist edit
+keeps the bank requests on their released gates and gives only the row and
+data selects a qualified bank bit, with the bank compare taken from the
+fill writer's entry registers, so the request and select paths keep their
+timing. Sign-off's `equiv` proves each edited layout equal to its line's
+patched RTL, and found 588 registers of the unedited layout different.
+
+@RESULTS_TABLE@
+
+Release 1.1 with ECO 2 (ECO 1, then ECO 2, `make eco1-signoff`) and the
+1.125 GHz grade with ECO 2 are not built yet, so releases 1.1 and 1.2
+still carry the fault (`tb/pending`).
 
 ### Release 1.3
 
@@ -285,11 +313,11 @@ derivation is in `doc/specification.rst`, section 7.1.
 
 ## Hand-off views
 
-`make views` builds the views that chip integration needs from the final
-database into `build/views/`: the GDS, a LEF abstract, Liberty timing
+`make views` builds the views that chip integration needs from release
+1.0.1's final database (ECO 2 on release 1.0's) into `build/views/`: the GDS, a LEF abstract, Liberty timing
 models at SS, TT and FF, the netlist, the SPEF and a standalone SDC for
 each mode. The LEF (`lef/procyon_tile.lef`) and the Liberty files
-(`lib/procyon_tile_{SS,TT,FF}.lib`) are committed; `make views
+(`lib/procyon_tile_{SS,TT,FF}.lib`) of release 1.0.1 are committed; `make views
 views-update` renews them, and sign-off's `rebuilt` check holds them equal
 to a fresh build. `make model-check` times the ports through the models
 against flat timing at SS and FF. `doc/integration.rst` says how to place,
@@ -351,17 +379,28 @@ review rows C1 to C3; CI with the compact tile's flow through placement,
 its early sign-off and floorplan checks; SIGNOFF PASS with `--record` and
 `--release` (run 020).
 
-Open in release 1.3 (`tb/pending`, runs 020 and 021): the register
-spread at SS, 112.0 ps against the 110 ps target of the specification
-(latest 317.7 ps, within its 330 ps target). On release 1.3's layout the
-latest registers are four of address generator 3 that the routed ECO's
-regrouped leaf split hung on a 35 um branch of its parent net; the split's
-buffer now stands beside the parent net's pin (863fc71). On the first
-final layout of run 020, before the regroup, the same tree read 102.6 ps.
-A rebuild on the present machine (run 021) routes differently from run
-020 and reads 123.0 ps, with the operand network's late leaves last. Their
-second-level net reaches its leaf buffers at up to 97 ps of slew at SS,
-and the routed clock ECO splits only leaves, not such inner nets.
+Closed in releases 1.0.1 and 1.3.1 (ECO 2): the fill order repair as a
+patch of each source line, with its rule in the block specification
+(section 15); the testbench step of 24 fill pairs beside a busy bank, with
+the model, vectors and unit test, failing on the released RTL and passing
+on the repaired one at NSLOTS = 6 and 10; the scripted ECO stages from a
+final database to GDS for every configuration (`make eco2-NAME`), with the
+decode split by what each gate feeds; equivalence of each edited layout
+with its patched RTL; the `shift` SDC that times the registers behind the
+clock gates, with the stage, hand-off SDC and model checks held to no
+unconstrained endpoint in `shift`, each seen to fail with the old SDC; the
+review rows F1 and F2.
+
+Open (`tb/pending`, runs 020 to 022): ECO 2 on release 1.1's layout is
+scripted but not built, and the 1.125 GHz grade has none yet, so releases
+1.1 and 1.2 still lose the fill word. The compact tile's register spread at
+SS misses the 110 ps target of the specification: 112.0 ps on release 1.3
+and @SPREAD@ ps on release 1.3.1, which carries run 021's tree, whose
+operand network leaves below one second-level net reach their leaf buffers
+at up to 97 ps of slew at SS. The routed clock ECO splits only leaves, not
+such inner nets. Release 1.3's own layout (run 020) is not reproduced by a
+build on the present machine, whose global route differs with the same
+inputs.
 
 Open, and weaknesses found along the way:
 
@@ -374,8 +413,10 @@ Open, and weaknesses found along the way:
 - A build from an empty folder on the present machine does not repeat
   release 1.3's layout: the global route of run 021 differs from run
   020's with the same inputs (574,900 against 574,912 um). Two builds
-  here repeat each other exactly. Whether releases 1.0 to 1.2 repeat here
-  was not checked.
+  here repeat each other exactly. Release 1.0's stages, rebuilt here from
+  an empty folder in run 022, ended with run 014's figures (setup +47.5 ps
+  at SS, hold +5.0 ps at FF, 64,490 cells). Whether release 1.2 repeats
+  here was not checked.
 - The compact tile's operand network gate stays about 20 ps after the
   free-running mean on the routed tree (291.7 against 271.8 ps): moving it
   one level up its feed overshoots by 30 ps, and the gate loop keeps no
@@ -384,10 +425,22 @@ Open, and weaknesses found along the way:
   estimates; the first reading after the clones are placed came about
   50 ps late for the bands and was corrected by the next estimate, so the
   north band's delay buffer rests on a second reading only.
-- `tb/pending` lies under `tb/`, whose files the source copies of
-  releases 1.1 to 1.3 hash, so adding or removing an open item reruns
-  their source copies and synthesis (byte-identical databases, no later
-  stage).
+- The source copies of the release 1.1 line hash every file under `rtl/`,
+  `tb/`, `model/` and `tests/` but `tb/pending`, so a change of a test
+  script reruns the synthesis of ECO 1's sources, the grade and the compact
+  tile. In run 022 it gave byte-identical netlists, and no later stage ran.
+- ECO 2's edit finds the crossbar's outputs by their net names
+  (`bank_fill_row`, `bank_fill_data`, `bank_drain_row`, `bank_drain_high`,
+  `bank_request` and the grants) and stops where a decode consumer reaches
+  both kinds or neither. Its bank compare reads the QN pins of the fill
+  writer's entry registers. Sign-off's `equiv` proves the result on each
+  layout, but a new synthesis could need the script adapted.
+- The model's `scan_en` arcs in `shift` come from every scan flop's SE pin,
+  which the flat tile holds by case analysis, so the model is up to 421 ps
+  pessimistic there, and a top that times `scan_en` in `shift` through the
+  model reads -49.9 ps of hold at SS on run 021's layout
+  (`doc/integration.rst` section 8). `scan_en` to the SE pins is static and
+  timed in neither mode.
 - `make compact-signoff` rebuilds any stage whose inputs changed while it
   runs, in its own final checks: in run 020 it began an ECO stage beside
   one that `make compact` had begun, and one of the two was killed for
@@ -459,8 +512,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests and the view-check's unit tests, regenerates
 the bench vectors and compares them with the committed ones, runs `signoff`
-on the lock, the design, the testbench, the coverage and the mutants, does
-the same for release 1.1's patched model, vectors and bench, checks the
+on the lock, the design, the testbench, the coverage and the mutants of
+release 1.0's sources with ECO 2, does the same for release 1.1's patched
+model and vectors and its bench with ECO 2, runs ECO 2's model tests and
+regenerates its vectors on both lines, checks the
 1.125 GHz grade's generated `design.json` (and that a damaged generator is
 caught) and runs its bench at 888 ps, checks the compact tile's generated
 `design.json` and its reject, runs the four-state check and its planted
@@ -484,15 +539,17 @@ targets:
 | `make coverage` | sign-off's coverage check alone |
 | `make place` | synthesis to placement and repair, each stage saved in `build/flow/` |
 | `make groute`, `make route`, `make eco`, `make gds` | clock tree and global route, detailed route, the two ECO stages on the routed layout, fill and GDS |
-| `make views` | the hand-off views from the final database; `make views-update` copies the LEF and Liberty to `lef/` and `lib/` |
+| `make views` | the hand-off views from release 1.0.1's final database; `make views-update` copies the LEF and Liberty to `lef/` and `lib/` |
 | `make model-check` | the Liberty models against flat timing at SS and FF; `make model-check-rejects` must see a wrong-corner model fail |
-| `make signoff` | all stages of release 1.0 to GDS, the views, the full `signoff` run and the project's own final checks (1 h 38 min to the views with 8 threads in run 015, 2 h 4 min in run 014, on different machines; outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | all stages of release 1.0 and ECO 2 to GDS (release 1.0.1), the views, the full `signoff` run and the project's own final checks (1 h 38 min to the views with 8 threads in run 015, 2 h 4 min in run 014, on different machines; outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make final-checks` | the own final checks alone: SLVT share, utilization, clock insertion and skew, floorplan and chain ends, scan flush, model check in both modes, LEF and SDC checks, each with its rejected copy |
 | `make eco1-src`, `make eco1-model-test`, `make eco1-cases`, `make eco1-lock-bench` | release 1.1's patched sources in `build/eco1/src/`, its model tests, its vectors regenerated and compared, and its bench under sign-off (in CI) |
 | `make eco1` | ECO 1 on release 1.0's final database, each stage saved in `build/eco1/`, to `build/eco1/final/6_final.gds` |
 | `make eco1-views`, `make eco1-views-update` | release 1.1's views in `build/eco1/views/`, and their LEF and Liberty copied to `eco1/lef/` and `eco1/lib/` |
-| `make eco1-signoff` | release 1.0's stages, the ECO, its views, `signoff` with `signoff/procyon_tile_eco1.toml` and the own final checks on the ECO's layout (about 80 min after release 1.0's stages in run 015; outside CI) |
+| `make eco1-signoff` | release 1.0's stages, ECO 1 and ECO 2, the views, `signoff` with `signoff/procyon_tile_eco1.toml` and the own final checks on the ECO's layout (about 80 min after release 1.0's stages in run 015; outside CI) |
 | `make eco1-image` | the picture of the ECO's changed cells and wires |
+| `make eco2-src`, `make eco2-model-test`, `make eco2-cases` | ECO 2's patched sources of every configuration in `build/eco2/src/`, its model tests and its vectors regenerated and compared on both lines (in CI) |
+| `make eco2-base`, `make eco2-eco1`, `make eco2-compact`, `make eco2-g1125` | ECO 2 on the final database of release 1.0, ECO 1, the compact tile or the grade, each stage saved in `build/eco2/NAME/`, to `build/eco2/NAME/final/6_final.gds` |
 | `make g1125-src`, `make g1125-design-check`, `make g1125-lock-bench` | the grade's sources in `build/g1125/src/`, its generated `design.json` against the locked one, its bench under sign-off at 888 ps (in CI) |
 | `make g1125-place`, `make g1125-early`, `make g1125-floorplan-check` | the grade through placement in `build/g1125/flow/`, early sign-off and the fixed-outline floorplan check (in CI) |
 | `make g1125` | the grade's stages to `build/g1125/final/6_final.gds`; `g1125-cts`, `g1125-groute`, `g1125-route`, `g1125-eco` stop earlier |
@@ -504,7 +561,7 @@ targets:
 | `make compact-trial`, `make compact-trial-maps` | the trial global route before the tree, and the density and congestion pictures of run 018 |
 | `make compact` | the compact tile's stages to `build/compact/final/6_final.gds`; `compact-cts`, `compact-groute`, `compact-route`, `compact-eco` stop earlier |
 | `make compact-views`, `make compact-views-update` | the compact tile's views in `build/compact/views/` at 941 ps, and their LEF and Liberty copied to `compact/lef/` and `compact/lib/` |
-| `make compact-signoff` | the compact tile's stages, views, `signoff` with `signoff/procyon_tile_compact.toml` and its own final checks (`make compact-final-checks`); outside CI |
+| `make compact-signoff` | the compact tile's stages and ECO 2 (release 1.3.1), views, `signoff` with `signoff/procyon_tile_compact.toml` and its own final checks (`make compact-final-checks`); outside CI |
 | `make compact-image`, `make compact-layout-image` | the compact tile's layout picture, and its placement by unit |
 | `make overview-image`, `make routed-image`, `make layout-image` | the layout picture above, the routed picture with the supply mesh, and a placement picture by unit |
 
