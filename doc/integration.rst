@@ -846,3 +846,22 @@ The port budgets of section 6 hold unchanged and count from these
 arrivals. The scan chains are stitched again by place in the compact
 layout, so test patterns must be generated from the compact tile's
 netlist.
+
+
+13 Releases 1.0.1 and 1.3.1: ECO 2
+==================================
+
+Releases 1.0.1 and 1.3.1 are the layouts of release 1.0 and of the compact
+tile with ECO 2, the fill order repair (block specification, section 15).
+Each keeps the outline, pins, pin order, supply, keep-out, scan chains,
+port budgets, modes and reset of the layout that it starts from, since the
+ECO adds gates only and moves no cell, so each is a drop-in for that
+release. Its LEF and Liberty are committed in place of the earlier ones
+(``lef/`` and ``lib/`` for release 1.0.1, ``compact/`` for release 1.3.1),
+and the top takes its timing from them.
+
+At the ports the repair changes one behaviour. Two fill words in flight
+that fall in one bank are written in stream order, the older first, so of
+two fills of one word the later value stays, and no accepted fill word is
+lost beside a running loop. The half on the newer beat waits for a later
+grant of that bank.
