@@ -848,17 +848,15 @@ layout, so test patterns must be generated from the compact tile's
 netlist.
 
 
-13 Releases 1.0.1 and 1.3.1: ECO 2
-==================================
+13 Release 1.3.1: ECO 2
+=======================
 
-Releases 1.0.1 and 1.3.1 are the layouts of release 1.0 and of the compact
-tile with ECO 2, the fill order repair (block specification, section 15).
-Each keeps the outline, pins, pin order, supply, keep-out, scan chains,
-port budgets, modes and reset of the layout that it starts from, since the
-ECO adds gates only and moves no cell, so each is a drop-in for that
-release. Its LEF and Liberty are committed in place of the earlier ones
-(``lef/`` and ``lib/`` for release 1.0.1, ``compact/`` for release 1.3.1),
-and the top takes its timing from them.
+Release 1.3.1 is the compact tile's layout of run 021 with ECO 2, the fill
+order repair (block specification, section 15). It keeps the outline,
+pins, pin order, supply, keep-out, scan chains, port budgets, modes and
+reset of that layout, since the ECO adds gates only and moves no cell, so
+it is a drop-in for release 1.3. Its LEF and Liberty under ``compact/``
+replace release 1.3's, and the top takes its timing from them.
 
 At the ports the repair changes one behaviour. Two fill words in flight
 that fall in one bank are written in stream order, the older first, so of

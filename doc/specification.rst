@@ -1513,3 +1513,32 @@ timing is repaired on the extracted layout with a resize of any start cell
 reverted, and fill, extraction and the GDS follow. Each stage saves its
 database in ``build/eco2/NAME/``, and a start pin left without an access
 point (DRT-1231) is rerouted with its net on a second try, as in ECO 1.
+
+15.3 Results
+------------
+
+ECO 2 was run in run 022 on the compact tile's layout of run 021 and on
+release 1.0's layout, rebuilt from an empty build folder. The figures are
+given in the table below, from the flow's own reports (``report_stage``)
+and, for the compact tile, from sign-off.
+
+==============================  ===================  ===================
+Figure                          Compact tile         Release 1.0
+==============================  ===================  ===================
+Decode gates on fill bit 0      43, 7 copied         46, 7 copied
+Decode gates on drain bit 0     21, 8 copied         19, 7 copied
+Cells added by the patch        52                   51
+Setup at SS after the route     +5.4 ps              -79.5 ps
+Hold at SS and FF               +8.0 ps, +5.7 ps     +13.2 ps, +4.6 ps
+Sign-off                        SIGNOFF PASS         not run
+==============================  ===================  ===================
+
+On the compact tile the repair found nothing to do, and sign-off counted
+52 added cells, no cell moved, resized or removed, and 150 rerouted nets.
+On release 1.0's layout the fill writer's ``fill_low_valid`` arrives at
+587 ps at SS, later than on the compact tile, and bank 2's select tree has
+three buffer levels (288 ps), so the four gates of the flip after the
+valid put the fill select path 79.5 ps over. The repair reached +17.9 ps with six
+resizes, three of them of released cells, which the stage reverts, and
+then stopped on the legalization of its own new buffers, which the stage
+locked with the released cells. Release 1.0's ECO 2 is therefore not closed.

@@ -73,9 +73,104 @@ one AO22 after the late bit 0.
 Results
 -------
 
-@RESULTS@
+The ECO stages ran on two start layouts. The compact tile's was run 021's,
+whose build folder was copied into a new one (its stage inputs were
+unchanged, and make reran only the synthesis, which gave a byte-identical
+netlist). Release 1.0's was built from an empty build folder in a clean
+clone, and its final stage read run 014's figures:
+
+.. code-block:: text
+
+   6_final   setup  47.5  tns 0.0  hold ss 13.5  ff 5.0  slew 0  cap 0  cells 64490  slvt 21.0%  area 8567.5
+
+Sign-off's ``equiv`` proved each patched database (before routing) equal
+to its line's ECO 2 RTL synthesized with release 1.0's settings, and found
+the unedited compact layout different in 588 registers:
+
+.. code-block:: text
+
+   FAIL  equiv  5 of 6 items passed
+         fail registers: 588 of 8219 registers' next states differ from the synthesised netlist:
+         fill_writer.high_done, fill_writer.high_next_done, fill_writer.low_next_done,
+         g_bank[0].bank.request_data[0], g_bank[0].bank.request_data[10] and 583 more
+
+The stage figures are given in the table below (``report_stage`` at SS and
+FF, before the repair of each layout).
+
+====================================  ==================  ==================  ==================
+Stage                                 Setup WNS (SS)      TNS                 Hold SS / FF
+====================================  ==================  ==================  ==================
+compact, first edit (valids moved)    -214.5 ps           -53,301.2 ps        +8.2 / +5.7 ps
+compact, cone split, late compare     -18.1 ps            -71.0 ps            +7.9 / +5.7 ps
+compact, cone split, entry compare    +5.4 ps             0                   +8.0 / +5.7 ps
+release 1.0, same edit                -79.5 ps            -1,756.1 ps         +13.2 / +4.6 ps
+====================================  ==================  ==================  ==================
+
+On the compact tile the repair found nothing to do, and the layout was
+signed off with ``make compact-signoff THREADS=6 SIGNOFF_FLAGS=--record``
+after ``make compact-views-update``: **SIGNOFF PASS**, 30 checks passed.
+Sign-off's figures against run 021's:
+
+================================  ===================  ===================
+Figure                            Run 021              Run 022 (1.3.1)
+================================  ===================  ===================
+Setup, ``func``, SS / TT / FF     +5.7 / +190.5 /      +5.4 / +189.4 /
+                                  +256.2 ps            +255.8 ps
+Setup, ``shift``, SS              +1,899.1 ps          +1,326.7 ps
+Hold, SS / TT / FF                +8.0 / +8.8 /        +8.0 / +8.8 /
+                                  +6.4 ps              +5.7 ps
+Cells added, rerouted nets        \-                   52, 150
+Timed endpoints                   34,702               34,719
+Register spread at SS (own)       123.0 ps             122.2 ps
+================================  ===================  ===================
+
+The ``shift`` setup now ends on ``scan_en`` to ``schedule/clock_gate/icg/SE``,
+which the old SDC held constant, and the 17 new timed endpoints are the
+gates' test enables and the reorder macros' read addresses behind them.
+The own final checks passed except the clock spread (122.2 ps against
+110 ps, latest register 328.5 ps).
+
+On release 1.0's layout the edit has the same form (51 cells), but
+``fill_low_valid`` arrives at 587 ps at SS there, and bank 2's select tree
+has three buffer levels of 288 ps:
+
+.. code-block:: text
+
+     586.6 v fill_writer/_1886_/Y (NOR2x1_ASAP7_75t_L)          fill_low_valid
+     623.7 ^ eco2_fill_low_loses_gate/Y (NAND2x1_ASAP7_75t_L)
+     656.5 ^ eco2_fill_select_flip_gate/Y (AND2x2_ASAP7_75t_L)
+     712.6 v eco2_fill_low_select_0_gate/Y (AO22x2_ASAP7_75t_SL)
+     801.8 ^ eco2_fill_select_5_gate/Y (NOR2x2_ASAP7_75t_SL)
+    1090.7 ^ request_xbar/place3763/Y (BUFx5_ASAP7_75t_L)
+    1222.3 v g_bank[2].bank/request_data[50]$_DFF_P_/D         -79.5 slack
+
+The repair reached +17.9 ps with six resizes, three of them of released
+cells (``fill_writer/_1884_``, ``request_xbar/place3763``,
+``request_xbar/place3765``), which the stage reverts, and then stopped:
+
+.. code-block:: text
+
+   [ERROR DPL-0033] detailed placement checks failed.
+   (site aligned check: hold7646, hold7647, load_slew7644, load_slew7645)
+
+The stage locks every placed cell that the patch did not add, and so also
+the four buffers that the repair had just inserted, which the legalizer
+then could not move onto sites. Two fixes follow for the next run: lock
+only the cells that stood before the repair, and take the low half's
+valid for the flip from the fill writer's level and done registers as the
+bank compare already is. Both change the compact tile's ECO as well.
 
 What was not run
 ----------------
 
-@NOTRUN@
+- ECO 2 on release 1.1's layout (``make eco1-signoff``) was not built: its
+  ECO 1 stages were stopped in their first route to free memory for the
+  two ECO 2 routes. The 1.125 GHz grade has no ECO 2 run yet.
+- Release 1.0's ECO 2 was not signed off, and its views were not renewed.
+- Mutants and coverage of the release 1.1 line with ECO 2 ran only as part
+  of the compact tile's sign-off (29 of 30, 20 of 20; 99.7% of lines).
+- The first routed try of the compact tile's final edit was stopped by the
+  kernel for memory beside ECO 1's first route in the release 1.0 build
+  (about 22 and 24 GB), and was run again.
+- The stage and hand-off SDC checks were run with the new SDC on run 021's
+  layout only, and on the placed databases of CI.

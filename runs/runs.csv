@@ -43,3 +43,7 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 020_release_1_3,clean clone at 6582bed (views of the first final layout),6_final signoff FAIL (clocks: 94.0 ps clock slew at TT after the ECO's leaf split),+6.2,0,+5.1,0,0,8638.4,65005
 020_release_1_3,clean clone moved to abd476b (leaf splits regrouped; second ECO pass),6_final signoff PASS (--record; own clock spread 112.0 ps over its 110 ps target),+8.0,0,+5.0,0,0,8639.0,65010
 021_compact_rebuild,clean clone of 863fc71 with an empty build folder,6_final signoff FAIL (rebuilt: the committed views are release 1.3's; own clock spread 123.0 ps over its 110 ps target),+5.7,0,+6.4,0,0,8638.2,65002
+022_eco2,compact run 021 build folder (first edit: valids and bit 0 moved),3_repair_before (requests behind six new gates),-214.5,-53301.2,+5.7,0,,8642.0,65016
+022_eco2,compact run 021 build folder (decode cone split; bit 0 flip from the address bits),3_repair_before,-18.1,-71.0,+5.7,0,,8642.0,65035
+022_eco2,compact run 021 build folder at 0652ce1 (bank compare from the entry registers),6_final signoff PASS (--record; own clock spread 122.2 ps over its 110 ps target),+5.4,0,+5.7,0,0,8644.4,65054
+022_eco2,clean clone at 0652ce1 with an empty build folder (release 1.0 stages then ECO 2),3_repair failed (DPL-0033 on the repair's own buffers; -79.5 ps before the repair),-79.5,-1756.1,+4.6,0,,8573.6,64541

@@ -29,18 +29,18 @@ procyon_tile_1125,timed_endpoints,34698
 procyon_tile_1125,wire_length_um,443457
 procyon_tile_compact,bench_cycles,2493
 procyon_tile_compact,bench_ii1_iters_per_cycle,1
-procyon_tile_compact,cell_area_um2,8639.03
+procyon_tile_compact,cell_area_um2,8644.35
 procyon_tile_compact,core_area_um2,23328
 procyon_tile_compact,die_area_um2,24032.5
 procyon_tile_compact,excepted_endpoints,0
 procyon_tile_compact,exceptions,2
-procyon_tile_compact,hold_slack_ns,0.005015
+procyon_tile_compact,hold_slack_ns,0.005652
 procyon_tile_compact,period_ns,0.941
-procyon_tile_compact,power_mw,101.781
-procyon_tile_compact,setup_slack_ns,0.00803
-procyon_tile_compact,synth_cells,63901
-procyon_tile_compact,timed_endpoints,34702
-procyon_tile_compact,wire_length_um,466981
+procyon_tile_compact,power_mw,101.768
+procyon_tile_compact,setup_slack_ns,0.005412
+procyon_tile_compact,synth_cells,64552
+procyon_tile_compact,timed_endpoints,34719
+procyon_tile_compact,wire_length_um,465841
 procyon_tile_eco1,bench_cycles,2493
 procyon_tile_eco1,bench_ii1_iters_per_cycle,1
 procyon_tile_eco1,cell_area_um2,8607.08

@@ -34,7 +34,7 @@ lanes). Placement has not changed since.
 
 ## Releases
 
-Six releases stand in this repository. The repository carries no tags,
+Five releases stand in this repository. The repository carries no tags,
 so each is named by its commit.
 
 | Release | Commit | Content | Sign-off |
@@ -43,20 +43,22 @@ so each is named by its commit.
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017, 019 and 020 |
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in runs 019 and 020 |
 | 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps, and a rebuild on the present machine gives another layout (run 021) |
-| 1.0.1 | @BASE_COMMIT@ | release 1.0's layout, rebuilt here, with ECO 2: fill halves of two beats in one bank written in stream order; shift-mode constraints that time the registers behind the clock gates (run 022) | @BASE_SIGNOFF@ |
-| 1.3.1 | @COMPACT_COMMIT@ | the compact tile's layout of run 021 with ECO 2 and the same constraints (run 022) | @COMPACT_SIGNOFF@ |
+| 1.3.1 | @COMPACT_COMMIT@ | the compact tile's layout of run 021 with ECO 2: fill halves of two beats in one bank written in stream order; shift-mode constraints that time the registers behind the clock gates (run 022) | **SIGNOFF PASS**, with `--record` and `--release` (run 022); own clock spread target missed (122.2 ps against 110 ps) |
 
 Releases 1.0 to 1.3 lose a fill word when the two halves of the fill
-writer ask one bank while a loop runs (ECO 2 below). Releases 1.0.1 and
-1.3.1 repair it. Release 1.1 with ECO 2 (`make eco1-signoff`) is scripted
-but was not yet built, and the 1.125 GHz grade has no ECO 2 yet, so
-releases 1.1 and 1.2 still carry the fault (`tb/pending`).
+writer ask one bank while a loop runs (ECO 2 below), and release 1.3.1
+repairs it. ECO 2 on release 1.0's layout was built in run 022 but missed
+setup after its route and stopped in its repair stage, and ECO 2 on
+release 1.1's layout and on the 1.125 GHz grade was not built yet, so
+releases 1.0 to 1.2 still carry the fault (`tb/pending`).
 
-`make signoff` builds release 1.0.1: release 1.0's stages from the frozen
-RTL, ECO 2 on release 1.0's final database, the views, the sign-off command
-with `signoff/procyon_tile.toml`, and the project's own final checks on the
-ECO's layout. `make compact-signoff` builds release 1.3.1 in the same way
-from the compact tile's stages. `make eco1-signoff` builds release 1.0's
+`make compact-signoff` builds release 1.3.1: the compact tile's stages, ECO
+2 on its final database, the views, the sign-off command with
+`signoff/procyon_tile_compact.toml`, and the project's own final checks on
+the ECO's layout. `make signoff` builds release 1.0's stages from the
+frozen RTL and ECO 2 on release 1.0's final database in the same way, and
+signs the result off with `signoff/procyon_tile.toml`; that layout is not
+closed yet. `make eco1-signoff` builds release 1.0's
 stages, ECO 1 on its final database and ECO 2 on ECO 1's, and signs the
 result off with `signoff/procyon_tile_eco1.toml`. Each ECO's changes to the
 RTL, model, testbench and vectors are patches in `eco/eco1/` and `eco/eco2/`,
@@ -74,7 +76,7 @@ the compact outline and floorplan, the compact tile's own clock tree
 script, global route, ECO and clean-up stages (`doc/specification.rst`
 section 14).
 
-### ECO 2: releases 1.0.1 and 1.3.1
+### ECO 2: release 1.3.1
 
 ECO 2 repairs two faults that every earlier release carries. In the
 request crossbar, the fill writer's two halves could ask one bank for
@@ -100,7 +102,29 @@ fill writer's entry registers, so the request and select paths keep their
 timing. Sign-off's `equiv` proves each edited layout equal to its line's
 patched RTL, and found 588 registers of the unedited layout different.
 
-@RESULTS_TABLE@
+Release 1.3.1's figures, from run 022, are given below beside those of
+its start layout (run 021) and of release 1.3 (run 020). Timing is
+sign-off's. The `shift` figures of run 022 are with the repaired SDC, whose
+worst setup path now runs from `scan_en` to a clock gate's test enable.
+
+| Target (block implementation specification) | Release 1.3.1 (run 022) | Run 021, before ECO 2 | Release 1.3 (run 020) | Source |
+|---|---|---|---|---|
+| Setup in `func` (941 ps) at SS, TT, FF | +5.4, +189.4, +255.8 ps | +5.7, +190.5, +256.2 ps | +8.0, +186.3, +251.9 ps | sign-off `slack` |
+| Setup in `shift` (4 ns) at SS, TT, FF | +1,326.7, +1,573.1, +1,707.0 ps | +1,899.1 ps at SS | +1,895.9, +2,020.3, +2,085.9 ps | sign-off `slack` |
+| Hold in both modes at SS, TT, FF | +8.0, +8.8, +5.7 ps | +8.0, +8.8, +6.4 ps | +8.3, +9.3, +5.0 ps | sign-off `slack` |
+| Clock pins' slew at TT, port register skew at SS | 33.8 ps, 21.2 ps | 33.8 ps, 21.2 ps | 34.1 ps | sign-off `clocks` |
+| IR drop at most 3% per rail | VDD 2.23%, VSS 2.36% | 2.23%, 2.36% | 2.23%, 2.36% | sign-off `ir` |
+| Routing, DRC, LVS | no open, short or router marker; deck clean on its drawn windows; LVS 7 of 7 | same | same | sign-off `routing`, `drc`, `lvs` |
+| Frozen start layout | 52 cells added, none moved, resized or removed; 150 nets rerouted (goals at most 90 and 300) | \- | \- | sign-off `frozen`, `goals` |
+| Equivalence | final netlist equal to ECO 2's synthesized RTL and to its RTL, register by register | \- | \- | sign-off `equiv`, `rtl` |
+| Bench, gate level, coverage, mutants | 15 of 15 runs with ECO 2's step, on the RTL and both netlists; 99.7% lines, 98.7% branches; 29/30 and 20/20 | \- | 15 of 15 without the step | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Clock tree at SS: latest register at most 330 ps, spread at most 110 ps | 328.5 ps, **122.2 ps** (206.4 to 328.5 ps) | 328.9 ps, 123.0 ps | 317.7 ps, 112.0 ps | own `make compact-final-checks` |
+| Cells, power at TT | 65,054 cells; 101.8 mW | 65,002; 101.8 mW | 65,010; 101.8 mW | own final checks, sign-off `power` |
+
+`make compact-signoff THREADS=6 SIGNOFF_FLAGS=--record` ended in **SIGNOFF
+PASS** with 30 checks passed, and the own final checks passed but the
+clock spread. `signoff run signoff/procyon_tile_compact.toml --release`
+then @RELEASE_RESULT@
 
 Release 1.1 with ECO 2 (ECO 1, then ECO 2, `make eco1-signoff`) and the
 1.125 GHz grade with ECO 2 are not built yet, so releases 1.1 and 1.2
@@ -313,11 +337,12 @@ derivation is in `doc/specification.rst`, section 7.1.
 
 ## Hand-off views
 
-`make views` builds the views that chip integration needs from release
-1.0.1's final database (ECO 2 on release 1.0's) into `build/views/`: the GDS, a LEF abstract, Liberty timing
+`make views` builds the views that chip integration needs from the final
+database of ECO 2 on release 1.0's layout into `build/views/`: the GDS, a LEF abstract, Liberty timing
 models at SS, TT and FF, the netlist, the SPEF and a standalone SDC for
 each mode. The LEF (`lef/procyon_tile.lef`) and the Liberty files
-(`lib/procyon_tile_{SS,TT,FF}.lib`) of release 1.0.1 are committed; `make views
+(`lib/procyon_tile_{SS,TT,FF}.lib`) of release 1.0 stay committed until
+that layout is closed; `make views
 views-update` renews them, and sign-off's `rebuilt` check holds them equal
 to a fresh build. `make model-check` times the ports through the models
 against flat timing at SS and FF. `doc/integration.rst` says how to place,
@@ -379,7 +404,7 @@ review rows C1 to C3; CI with the compact tile's flow through placement,
 its early sign-off and floorplan checks; SIGNOFF PASS with `--record` and
 `--release` (run 020).
 
-Closed in releases 1.0.1 and 1.3.1 (ECO 2): the fill order repair as a
+Closed in release 1.3.1 (ECO 2): the fill order repair as a
 patch of each source line, with its rule in the block specification
 (section 15); the testbench step of 24 fill pairs beside a busy bank, with
 the model, vectors and unit test, failing on the released RTL and passing
@@ -395,7 +420,7 @@ Open (`tb/pending`, runs 020 to 022): ECO 2 on release 1.1's layout is
 scripted but not built, and the 1.125 GHz grade has none yet, so releases
 1.1 and 1.2 still lose the fill word. The compact tile's register spread at
 SS misses the 110 ps target of the specification: 112.0 ps on release 1.3
-and @SPREAD@ ps on release 1.3.1, which carries run 021's tree, whose
+and 122.2 ps on release 1.3.1, which carries run 021's tree, whose
 operand network leaves below one second-level net reach their leaf buffers
 at up to 97 ps of slew at SS. The routed clock ECO splits only leaves, not
 such inner nets. Release 1.3's own layout (run 020) is not reproduced by a
@@ -539,9 +564,9 @@ targets:
 | `make coverage` | sign-off's coverage check alone |
 | `make place` | synthesis to placement and repair, each stage saved in `build/flow/` |
 | `make groute`, `make route`, `make eco`, `make gds` | clock tree and global route, detailed route, the two ECO stages on the routed layout, fill and GDS |
-| `make views` | the hand-off views from release 1.0.1's final database; `make views-update` copies the LEF and Liberty to `lef/` and `lib/` |
+| `make views` | the hand-off views from the final database of ECO 2 on release 1.0's layout; `make views-update` copies the LEF and Liberty to `lef/` and `lib/` |
 | `make model-check` | the Liberty models against flat timing at SS and FF; `make model-check-rejects` must see a wrong-corner model fail |
-| `make signoff` | all stages of release 1.0 and ECO 2 to GDS (release 1.0.1), the views, the full `signoff` run and the project's own final checks (1 h 38 min to the views with 8 threads in run 015, 2 h 4 min in run 014, on different machines; outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | all stages of release 1.0 and ECO 2 on its layout to GDS, the views, the full `signoff` run and the project's own final checks (1 h 38 min to the views with 8 threads in run 015, 2 h 4 min in run 014, on different machines; outside CI); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make final-checks` | the own final checks alone: SLVT share, utilization, clock insertion and skew, floorplan and chain ends, scan flush, model check in both modes, LEF and SDC checks, each with its rejected copy |
 | `make eco1-src`, `make eco1-model-test`, `make eco1-cases`, `make eco1-lock-bench` | release 1.1's patched sources in `build/eco1/src/`, its model tests, its vectors regenerated and compared, and its bench under sign-off (in CI) |
 | `make eco1` | ECO 1 on release 1.0's final database, each stage saved in `build/eco1/`, to `build/eco1/final/6_final.gds` |
