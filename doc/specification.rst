@@ -1460,28 +1460,42 @@ terms are unchanged.
 
 In the synthesized layout the crossbar decodes each half's bank from its
 address bits [2:0], and the same decode gates feed the bank requests, the
-grants and the row and data selects. The edit leaves the requests and
-grants on their nets, so that the request path to the bank arbiters keeps
-its timing, and gives the selects a low address whose bit 0 is flipped
+grants and the row and data selects. The edit leaves the requests on
+their gates, so that the request path to the bank arbiters keeps its
+timing, gates each grant at its end, and gives the selects a low address whose bit 0 is flipped
 where the low half does not win and its bank is the high half's. That bank
 then selects the high half. The new gates are given in the table below.
 
 ==================================  =====================================================
 New net                             Function
 ==================================  =====================================================
-``eco2_fill_bank_equal_0`` to       low and high fill address bit 0, 1 and 2 equal
-``_2``                              (XNOR2, SLVT)
+``eco2_fill_entry_equal_LH``        bits 2 and 1 of entry L's ``address`` and entry H's
+                                    ``next_address`` equal, for each of the four entry
+                                    pairs (XNOR2 and AND2 on the registers' QN)
+``eco2_fill_low_entry``,            the entry selects, ``low_pointer`` XOR ``low_done``
+``eco2_fill_high_entry``            and ``high_pointer`` XOR ``high_done``
+``eco2_fill_upper_bits_equal``      the pair of the two selects (three AO22)
 ``eco2_fill_low_loses``             low half not valid, or high half valid with
                                     ``low_done`` high (the high half is older)
-``eco2_fill_select_flip``           the three bits equal and ``eco2_fill_low_loses``
-                                    (AND4, SLVT)
-``eco2_fill_low_select_0``          ``fill_low_address[0]`` XOR the flip (XOR2, SLVT)
+``eco2_fill_select_flip``           the upper bits equal and the low half loses
+``eco2_fill_low_select_0``          the inverse of ``fill_high_address[0]`` where the
+                                    flip is high, ``fill_low_address[0]`` where it is
+                                    not (AO22, SLVT)
 ``eco2_fill_low_granted``,          each grant ANDed with the inverse of "same bank and
-``eco2_fill_high_granted``          the other half older"
+``eco2_fill_high_granted``          the other half older", with bit 0 compared on the
+                                    address nets
 ``eco2_drain_low_select_0``         ``drain_low_address[0]`` where the low half is
                                     valid, the inverse of ``drain_high_address[0]``
                                     where it is not
 ==================================  =====================================================
+
+Where bits 2 and 1 are equal and the low half loses, the new bit 0 is the
+inverse of the high half's, so it differs from the high half's bank, and
+it equals the low half's own bit 0 unless the two banks are equal. The
+address bits reach the crossbar late, through the fill writer's entry
+selects, so the compare of bits 2 and 1 is taken from the entry registers,
+and the flip enters the select path through one AO22 after bit 0. The
+grants are late as well, and their gates come at the end.
 
 The decode cone of address bit 0 is then split by what each gate feeds. A
 gate whose inputs are only decode nets belongs to the decode, and a gate
@@ -1494,7 +1508,7 @@ only selects is moved to the new bit 0, and one that feeds both is copied
 for the selects. A consumer that reaches both, or neither, stops the edit.
 On the compact tile's layout the fill cone has 43 gates on bit 0, of
 which 7 are copied, and the drain cone 21, of which 8 are copied. The edit
-adds 33 cells.
+adds 52 cells there.
 
 The crossbar then computes exactly the patched RTL's requests and grants,
 and the patched row, data and tag selects at every bank that has a fill or

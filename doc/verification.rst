@@ -320,7 +320,8 @@ high then low gap N                       the first packet's high word and the s
 one word low then high gap N,             one bank 0 word written by both packets; the  F1
 one word high then low gap N              later value must stay
 fill pairs, final drains                  drains of 200 words at 0x700 and 192 at
-                                          0x060, which tell a lost word from a late one
+                                          0x060, which tell a lost word from a late
+                                          one
 ========================================  ============================================  =========
 
 N is 0, 1, 2, 3, 5 or 160 idle cycles between the loop start and the first
@@ -331,8 +332,8 @@ eco2-cases`` regenerates the vectors of both lines and finds them equal to
 the patched copies.
 
 On the unrepaired RTL of either line the run fails at its first pair:
-cycle 4,033, output beat 410, where the second drain returns C and the old
-contents of word 104. With ``NSLOTS`` = 10 the first failure is at cycle
+cycle 4,033, output beat 410, where the second drain returns the new word
+103 and the old contents of word 104. With ``NSLOTS`` = 10 the first failure is at cycle
 4,077. Three faults planted by hand in a scratch copy of the repaired RTL
 failed the run: the stale low address still selected, the newer half
 winning, and grants not qualified by the win terms. No committed target
