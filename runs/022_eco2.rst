@@ -128,7 +128,9 @@ The ``shift`` setup now ends on ``scan_en`` to ``schedule/clock_gate/icg/SE``,
 which the old SDC held constant, and the 17 new timed endpoints are the
 gates' test enables and the reorder macros' read addresses behind them.
 The own final checks passed except the clock spread (122.2 ps against
-110 ps, latest register 328.5 ps).
+110 ps, latest register 328.5 ps). ``signoff run
+signoff/procyon_tile_compact.toml --release`` then ended in **SIGNOFF
+PASS** with 31 checks passed, ``record`` (16 of 16 figures) among them.
 
 On release 1.0's layout the edit has the same form (51 cells), but
 ``fill_low_valid`` arrives at 587 ps at SS there, and bank 2's select tree

@@ -43,7 +43,7 @@ so each is named by its commit.
 | 1.1 | cd4ac44 with the `runs/signoff.csv` of the next commit | release 1.0's layout with ECO 1, error flag bit 6 for a saturated slot result (run 015) | **SIGNOFF PASS**, and with `--release` (run 015); signed off again in runs 017, 019 and 020 |
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in runs 019 and 020 |
 | 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps, and a rebuild on the present machine gives another layout (run 021) |
-| 1.3.1 | @COMPACT_COMMIT@ | the compact tile's layout of run 021 with ECO 2: fill halves of two beats in one bank written in stream order; shift-mode constraints that time the registers behind the clock gates (run 022) | **SIGNOFF PASS**, with `--record` and `--release` (run 022); own clock spread target missed (122.2 ps against 110 ps) |
+| 1.3.1 | 0416590 | the compact tile's layout of run 021 with ECO 2: fill halves of two beats in one bank written in stream order; shift-mode constraints that time the registers behind the clock gates (run 022) | **SIGNOFF PASS**, with `--record` and `--release` (run 022); own clock spread target missed (122.2 ps against 110 ps) |
 
 Releases 1.0 to 1.3 lose a fill word when the two halves of the fill
 writer ask one bank while a loop runs (ECO 2 below), and release 1.3.1
@@ -124,7 +124,11 @@ worst setup path now runs from `scan_en` to a clock gate's test enable.
 `make compact-signoff THREADS=6 SIGNOFF_FLAGS=--record` ended in **SIGNOFF
 PASS** with 30 checks passed, and the own final checks passed but the
 clock spread. `signoff run signoff/procyon_tile_compact.toml --release`
-then @RELEASE_RESULT@
+then ended in **SIGNOFF PASS** with 31 checks passed, `record` (16 of 16
+figures) among them. Both ran in the clone of run 022, whose compact build
+folder was copied from run 021's and whose ECO stages ran at 0652ce1;
+commit 0416590 holds that tree with the views and the `runs/signoff.csv` of
+the `--record` run, and the commits after it change documents only.
 
 Release 1.1 with ECO 2 (ECO 1, then ECO 2, `make eco1-signoff`) and the
 1.125 GHz grade with ECO 2 are not built yet, so releases 1.1 and 1.2
