@@ -98,9 +98,9 @@ released RTL of both lines at its first pair, cycle 4,033, and passes on
 the repaired RTL, RTL and netlists alike under sign-off. The netlist edit
 keeps the bank requests on their released gates and gives only the row and
 data selects a qualified bank bit, with the bank compare taken from the
-fill writer's entry registers, so the request and select paths keep their
-timing. Sign-off's `equiv` proves each edited layout equal to its line's
-patched RTL, and found 588 registers of the unedited layout different.
+fill writer's entry registers, so the request paths keep their timing. Sign-off's `equiv` proved the edited compact layout, and release
+1.0's patched database before its route, equal to their line's patched
+RTL, and found 588 registers of the unedited compact layout different.
 
 Release 1.3.1's figures, from run 022, are given below beside those of
 its start layout (run 021) and of release 1.3 (run 020). Timing is
@@ -130,9 +130,14 @@ folder was copied from run 021's and whose ECO stages ran at 0652ce1;
 commit 0416590 holds that tree with the views and the `runs/signoff.csv` of
 the `--record` run, and the commits after it change documents only.
 
-Release 1.1 with ECO 2 (ECO 1, then ECO 2, `make eco1-signoff`) and the
-1.125 GHz grade with ECO 2 are not built yet, so releases 1.1 and 1.2
-still carry the fault (`tb/pending`).
+On release 1.0's layout, rebuilt here, ECO 2 read -79.5 ps of setup at SS
+after its route, on a fill select path where the fill writer's valid
+arrives at 587 ps and the select tree has three buffer levels, and its
+repair stage stopped on the legalization of its own buffers
+(`doc/specification.rst` section 15.3). Release 1.1 with ECO 2 (ECO 1,
+then ECO 2, `make eco1-signoff`) and the 1.125 GHz grade with ECO 2 are not
+built yet. Releases 1.0 to 1.2 therefore still carry the fault
+(`tb/pending`).
 
 ### Release 1.3
 
@@ -156,9 +161,9 @@ own final checks but the clock spread: the regrouped split's registers
 came to 279 ps, but seven leaves of the operand network reached 328.9 ps,
 a spread of 123.0 ps, below one second-level net that reaches its leaf
 buffers at up to 97 ps of slew at SS. Release 1.3 therefore stays run
-020's layout at abd476b, and `tb/pending` lists the rebuild as `compact_rebuild`. The
-views under `compact/` are release 1.3's, so `make compact-signoff` on a
-build made here fails `rebuilt`.
+020's layout at abd476b, and `tb/pending` lists the rebuild as
+`compact_rebuild`. Release 1.3.1 is ECO 2 on run 021's layout, which a
+build here repeats, and the views under `compact/` are release 1.3.1's.
 
 The trial (run 018) settled the floorplan: floorplan B (the outer bank
 pairs flush with the core's west and east edges, the reorder macros over
