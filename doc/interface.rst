@@ -39,8 +39,10 @@ Port               Dir  Width  Description
 ``m_axis_tdata``   out  128    output stream data, driven from a register
 ``m_axis_tvalid``  out  1      output stream valid, driven from a register
 ``m_axis_tready``  in   1      output stream ready
-``m_axis_tlast``   out  1      last beat of an output packet
-``m_axis_tdest``   out  1      1 = completion packet, 0 = drain data
+``m_axis_tlast``   out  1      last beat of an output packet, driven from a
+                                register
+``m_axis_tdest``   out  1      1 = completion packet, 0 = drain data, driven
+                                from a register
 ``scan_en``        in   1      scan shift enable and clock gate test enable
 ``scan_in``        in   16     scan chain inputs
 ``scan_out``       out  16     scan chain outputs
@@ -112,7 +114,9 @@ with start set it runs the loop held in the registers again.
 
 A drain packet is its header alone. Beats that follow a drain header in the
 same packet are discarded, and set error bit 5. A word count above 2,048
-sets error bit 5, and the drain then returns no words.
+sets error bit 5, and the drain then returns no words. In both cases bit 5
+is carried by that drain's own completion packet. Other bits of a command
+header are ignored.
 
 3.3 When a command is taken
 ---------------------------
@@ -350,6 +354,7 @@ two store ports, one word       in schedule order when 24 or more schedule
                                 cycles apart, else free
 one store port, one word        in issue order
 fill and loop access, one word  free
+two fills, one word             in stream order, the later fill stays
 fill ahead of a command         the fill is written before the command acts
 drain and the loop's stores     the drain reads after every store (3.3)
 drain and the next loop         the next loop starts after the drain (3.3)
@@ -372,7 +377,9 @@ at least 4 cycles. A shorter pulse leaves the state undefined.
 Reset empties both stream FIFOs, ends any loop, drain or packet in progress,
 clears the registers of section 5, the error flags and the loop count, and
 discards any beat that was accepted but not yet acted on. It does not change
-the scratchpad. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
+the scratchpad. A word that an interrupted loop or fill was writing holds
+its old value or a value that the loop or fill wrote to it.
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the
 second cycle after ``rst_n`` is first sampled low until reset has ended
 inside the tile. The source must hold ``s_axis_tvalid`` low while ``rst_n``
 is low, as AXI4-Stream requires. After ``rst_n`` is sampled high,

@@ -239,8 +239,9 @@ that the whole tile is in its reset state before the pin releases it. This
 takes 4 cycles. A reset tree of another depth changes this figure.
 
 Because the macros have no reset, a store or fill write that a macro
-captures at edge 4 is completed. A word that an interrupted loop or fill was
-writing therefore holds either its old or its new value after the reset.
+captures at edge 4 is completed. What a word that an interrupted loop or
+fill was writing then holds is given in the interface specification,
+section 8.
 After ``rst_n`` is sampled high, the units leave reset three edges later,
 and ``s_axis_tready`` rises within the 8 cycles that the interface
 specification allows.
