@@ -175,4 +175,6 @@ What was not run
   kernel for memory beside ECO 1's first route in the release 1.0 build
   (about 22 and 24 GB), and was run again.
 - The stage and hand-off SDC checks were run with the new SDC on run 021's
-  layout only, and on the placed databases of CI.
+  and run 022's compact layouts, and on the placed databases of CI.
+  ``.ci/run`` passed on a clean clone of 5551568 with an empty HOME in
+  23 min 41 s.

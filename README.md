@@ -560,10 +560,10 @@ checks (the grade's and the compact tile's with their fixed outlines, each
 with its rejected copies). The compact tile's bench is left out of CI: its
 run list is the locked one of release 1.1, on a copy of release 1.1's
 patched sources at release 1.1's period, which `make eco1-lock-bench`
-already runs in CI. On this machine `.ci/run` took 22 min 19 s from a clean
-clone with an empty HOME at 3c8668d, at low priority beside the release
-sign-off runs of run 020 (29 min 47 s at 4555bab in run 019; two flows
-took 14 min 46 s unloaded in run 017). Other
+already runs in CI. On this machine `.ci/run` took 23 min 41 s from a clean
+clone with an empty HOME at 5551568, beside the release sign-off run of
+run 022 (22 min 19 s at 3c8668d in run 020; two flows took 14 min 46 s
+unloaded in run 017). Other
 targets:
 
 | Target | What it does |
