@@ -19,8 +19,10 @@ report_stage 3_repair_before
 
 # ---------------------------------------------------------------- repair
 
-# Released cells keep their places and masters. A resize of one by the
-# repair is reverted before the legalization.
+# Released cells keep their places. The repair may swap one to another
+# threshold voltage or size where the larger cell fits in place, on sites
+# that no other released cell takes; any other resize of one is reverted
+# before the legalization.
 set added [dict create]
 foreach name [added_cells] {
     dict set added $name 1
@@ -32,21 +34,70 @@ foreach inst [$block getInsts] {
     }
 }
 
+# True where INST, at its place with its present master, lies inside the
+# core and overlaps no other released cell.
+proc fits_in_place {inst released} {
+    set block [ord::get_db_block]
+    set box  [$inst getBBox]
+    set core [$block getCoreArea]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+        [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        return 0
+    }
+    set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+    dict for {name master} $released {
+        set other [$block findInst $name]
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {$x0 < [$obox xMax] && [$obox xMin] < $x1 && $y0 < [$obox yMax] && [$obox yMin] < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set before [signatures]
 global_route -start_incremental
 repair_setup_and_hold 5 5 5
 
 set reverted 0
+set kept 0
 dict for {name master} $released {
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
-        puts "resize of released cell $name to [[$inst getMaster] getName] reverted"
+    if {$inst eq "NULL"} {
+        error "released cell $name was removed by the repair"
+    }
+    set new [$inst getMaster]
+    if {$new eq $master} continue
+    if {[fits_in_place $inst $released]} {
+        puts "resize of released cell $name from [$master getName] to [$new getName] kept in place"
+        incr kept
+    } else {
+        puts "resize of released cell $name to [$new getName] reverted"
         $inst swapMaster $master
         incr reverted
     }
 }
+puts "resizes of released cells kept: $kept"
 puts "resizes reverted: $reverted"
-legalize_new_cells
+
+# The cells that stood before the repair are locked, so only the patch's
+# cells and the repair's own buffers move. eco2.tcl's legalize_new_cells
+# would lock the repair's buffers too.
+set locked {}
+dict for {name master} $released {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "released cells locked: [llength $locked]"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # ---------------------------------------------------------------- reroute
 
