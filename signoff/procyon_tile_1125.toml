@@ -4,14 +4,14 @@
 # ==========================================================================
 
 include = "signoff/procyon_tile_1125.limits.toml"
-design  = "build/g1125/src/design.json"
+design  = "build/eco2/src/g1125/design.json"
 patience = 4
 
 # ---------------------------------------------------------------- views
 [files]
-synth = "build/g1125/flow/1_synth.v"
-odb   = "build/g1125/final/6_final.odb"
-gds   = "build/g1125/final/6_final.gds"
+synth = "build/eco2/synth/eco1/1_synth.v"
+odb   = "build/eco2/g1125/final/6_final.odb"
+gds   = "build/eco2/g1125/final/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -48,8 +48,19 @@ committed = "g1125/lib/*.lib"
 built     = "build/g1125/views/*.lib"
 
 # ---------------------------------------------------------------- frozen
-# Release 1.0's pin stage, which release 1.1 kept: the grade is a drop-in
-# for both, so its ports, pins, pin order and outline must not move.
+# ECO 2 on the grade's layout adds gates and repair buffers, and moves no
+# cell of that layout. The grade's layout itself keeps release 1.0's ports,
+# pins and pin order (own floorplan check).
 [frozen]
-start = "build/flow/2_3_pins.odb"
-keep  = ["ports", "pins", "pin_order", "outline"]
+start = "build/g1125/final/6_final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# ---------------------------------------------------------------- goals
+# The same bounds as the other layouts' ECO 2.
+[[goal]]
+figure = "cells_added"
+max    = 90
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300

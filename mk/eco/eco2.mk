@@ -121,11 +121,13 @@ $(eval $(call eco2_layout,g1125,build/g1125/final,build/g1125/constraints/procyo
 
 # ---------------------------------------------------------------- sign-off
 
-# The sign-off runs of release 1.0, ECO 1 and the compact tile judge these
-# layouts against their line's patched sources and synthesis. The source
+# The sign-off runs of release 1.0, ECO 1, the compact tile and the grade
+# judge these layouts against their line's patched sources and synthesis. The source
 # copies are made in eco2_src.mk.
 signoff: build/eco2/synth/base/1_synth.v build/eco2/src/base/design.json
 eco1-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/eco1/design.json
 compact-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/compact/design.json
+g1125-signoff: build/eco2/synth/eco1/1_synth.v build/eco2/src/g1125/design.json
 early: build/eco2/src/base/design.json
 compact-early: build/eco2/src/compact/design.json
+g1125-early: build/eco2/src/g1125/design.json

@@ -108,3 +108,4 @@ eco2-lock-bench: $(ECO2_SRC_eco1)/design.json
 lock-bench mutants coverage: $(ECO2_SRC_base)/design.json
 eco1-lock-bench: $(ECO2_SRC_eco1)/design.json
 compact-lock-bench: $(ECO2_SRC_compact)/design.json
+g1125-lock-bench: $(ECO2_SRC_g1125)/design.json

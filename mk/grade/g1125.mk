@@ -7,6 +7,7 @@ G1125_BUILD     := build/g1125
 G1125_SRC       := $(G1125_BUILD)/src
 G1125_FLOW      := $(G1125_BUILD)/flow
 G1125_FINAL     := $(G1125_BUILD)/final
+G1125_SIGNED    := build/eco2/g1125/final
 G1125_RUN       := $(G1125_BUILD)/run
 G1125_PERIOD_PS := 888
 G1125_SDC       := $(G1125_BUILD)/constraints/procyon_tile_func.sdc
@@ -221,12 +222,12 @@ g1125-early: $(G1125_FLOW)/3_2_repair.odb $(G1125_SRC)/design.json
 # The grade's views go to a build folder of their own, from its own
 # constraints at 888 ps, and are committed under g1125/.
 G1125_VIEWS      := $(G1125_BUILD)/views
-G1125_VIEWS_VARS  = VIEWS_SOURCE=$(G1125_FINAL) VIEWS_BUILD=$(G1125_VIEWS) \
+G1125_VIEWS_VARS  = VIEWS_SOURCE=$(G1125_SIGNED) VIEWS_BUILD=$(G1125_VIEWS) \
                     VIEWS_SDC_func=$(G1125_SDC) VIEWS_PERIOD_func=$(G1125_PERIOD_PS)
 
 .PHONY: g1125-views g1125-views-update g1125-signoff
 
-g1125-views: $(addprefix $(G1125_FINAL)/6_final.,odb spef gds) $(G1125_SDC) $(G1125_SDC_SHIFT)
+g1125-views: $(addprefix $(G1125_SIGNED)/6_final.,odb spef gds) $(G1125_SDC) $(G1125_SDC_SHIFT)
 	$(MAKE) --no-print-directory views $(G1125_VIEWS_VARS)
 
 g1125-views-update: g1125-views
@@ -241,7 +242,7 @@ g1125-views-update: g1125-views
 # even when an earlier one fails.
 G1125_SIGNOFF_OUT := build/signoff/procyon_tile_1125
 
-g1125-signoff: $(G1125_FINAL)/6_final.gds g1125-views $(G1125_SRC)/design.json $(FLOW_BUILD)/2_3_pins.odb
+g1125-signoff: $(G1125_SIGNED)/6_final.gds g1125-views $(ECO2_SRC_g1125)/design.json $(FLOW_BUILD)/2_3_pins.odb
 	@failed=0; \
 	$(SIGNOFF) run $(G1125_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(G1125_SIGNOFF_OUT) 2>&1 \
 	    | tee build/signoff_procyon_tile_1125.log || failed=1; \
@@ -256,7 +257,7 @@ g1125-lock-bench: $(G1125_SRC)/design.json $(G1125_SDC) $(G1125_SDC_SHIFT)
 
 # The grade's layout, drawn as the README's overview of release 1.0.
 .PHONY: g1125-image
-g1125-image: $(G1125_FINAL)/6_final.gds scripts/layout_gds_image.py
+g1125-image: $(G1125_SIGNED)/6_final.gds scripts/layout_gds_image.py
 	mkdir -p doc/images
 	timeout 20m klayout -zz -r scripts/layout_gds_image.py -rd picture=overview \
 	    -rd gds=$< -rd image=doc/images/procyon_tile_1125.png \
