@@ -1524,8 +1524,12 @@ and four fill writer flags).
 The new gates are placed at the centre of their pins and legalized with
 every cell of the start layout locked. The stages follow ECO 1's: the
 changed nets are routed in an incremental global and detailed route,
-timing is repaired on the extracted layout with a resize of any start cell
-reverted, and fill, extraction and the GDS follow. Each stage saves its
+timing is repaired on the extracted layout, and fill, extraction and the
+GDS follow. The repair may resize a start cell only where the larger cell
+fits at the same origin on sites that no other start cell takes (a change
+of threshold voltage always fits); any other resize of a start cell is
+reverted. Its own buffers are then legalized with every start cell locked,
+so no start cell moves. Each stage saves its
 database in ``build/eco2/NAME/``, and a start pin left without an access
 point (DRT-1231) is rerouted with its net on a second try, as in ECO 1.
 
