@@ -56,9 +56,28 @@ proc fits_in_place {inst released} {
     return 1
 }
 
+# The flow's repair_setup_and_hold (4_0_corners.tcl) runs with buffer
+# removal left out of its setup repair: a released buffer may not be
+# removed, and on the grade's layout the removal move's estimate stopped the
+# stage (RSZ-0074 on a net whose global route it could not rebuild).
+# repair_timing is wrapped for the call and restored after it.
+proc repair_keeping_buffers {args} {
+    rename ::repair_timing ::repair_timing_flow
+    proc ::repair_timing {args} {
+        if {"-setup" in $args} {
+            lappend args -skip_buffer_removal
+        }
+        ::repair_timing_flow {*}$args
+    }
+    catch {repair_setup_and_hold {*}$args} message options
+    rename ::repair_timing {}
+    rename ::repair_timing_flow ::repair_timing
+    return -options $options $message
+}
+
 set before [signatures]
 global_route -start_incremental
-repair_setup_and_hold 5 5 5
+repair_keeping_buffers 5 5 5
 
 set reverted 0
 set kept 0
