@@ -15,18 +15,18 @@ procyon_tile,timed_endpoints,34661
 procyon_tile,wire_length_um,444005
 procyon_tile_1125,bench_cycles,2493
 procyon_tile_1125,bench_ii1_iters_per_cycle,1
-procyon_tile_1125,cell_area_um2,8631.05
+procyon_tile_1125,cell_area_um2,8637.73
 procyon_tile_1125,core_area_um2,30583.6
 procyon_tile_1125,die_area_um2,31389.6
 procyon_tile_1125,excepted_endpoints,0
 procyon_tile_1125,exceptions,2
 procyon_tile_1125,hold_slack_ns,0.00521
 procyon_tile_1125,period_ns,0.888
-procyon_tile_1125,power_mw,107.484
-procyon_tile_1125,setup_slack_ns,0.00703
-procyon_tile_1125,synth_cells,63901
-procyon_tile_1125,timed_endpoints,34698
-procyon_tile_1125,wire_length_um,443457
+procyon_tile_1125,power_mw,107.487
+procyon_tile_1125,setup_slack_ns,0.005885
+procyon_tile_1125,synth_cells,64552
+procyon_tile_1125,timed_endpoints,34713
+procyon_tile_1125,wire_length_um,443715
 procyon_tile_compact,bench_cycles,2493
 procyon_tile_compact,bench_ii1_iters_per_cycle,1
 procyon_tile_compact,cell_area_um2,8644.35
