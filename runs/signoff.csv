@@ -43,15 +43,15 @@ procyon_tile_compact,timed_endpoints,34719
 procyon_tile_compact,wire_length_um,465841
 procyon_tile_eco1,bench_cycles,2493
 procyon_tile_eco1,bench_ii1_iters_per_cycle,1
-procyon_tile_eco1,cell_area_um2,8607.08
+procyon_tile_eco1,cell_area_um2,8613.27
 procyon_tile_eco1,core_area_um2,30583.6
 procyon_tile_eco1,die_area_um2,31389.6
 procyon_tile_eco1,excepted_endpoints,0
 procyon_tile_eco1,exceptions,2
-procyon_tile_eco1,hold_slack_ns,0.005092
+procyon_tile_eco1,hold_slack_ns,0.005013
 procyon_tile_eco1,period_ns,0.941
-procyon_tile_eco1,power_mw,101.58
-procyon_tile_eco1,setup_slack_ns,0.043436
-procyon_tile_eco1,synth_cells,63901
-procyon_tile_eco1,timed_endpoints,34698
-procyon_tile_eco1,wire_length_um,448254
+procyon_tile_eco1,power_mw,101.581
+procyon_tile_eco1,setup_slack_ns,0.001398
+procyon_tile_eco1,synth_cells,64552
+procyon_tile_eco1,timed_endpoints,34713
+procyon_tile_eco1,wire_length_um,448466
