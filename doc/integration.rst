@@ -17,7 +17,8 @@ and every such figure stands in a table column marked with the run number
 (014), so that a later run can replace the column. Section 10 gives what
 release 1.1 (run 015) changes, section 11 the 1.125 GHz grade of release
 1.2 (run 017), and section 12 the compact tile of release 1.3, which has
-an outline and pin positions of its own.
+an outline and pin positions of its own. Section 13 gives ECO 2, which
+releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1 carry into each of these layouts.
 
 
 1 Macro
@@ -848,15 +849,17 @@ layout, so test patterns must be generated from the compact tile's
 netlist.
 
 
-13 Release 1.3.1: ECO 2
-=======================
+13 ECO 2: releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1
+=================================================
 
-Release 1.3.1 is the compact tile's layout of run 021 with ECO 2, the fill
-order repair (block specification, section 15). It keeps the outline,
-pins, pin order, supply, keep-out, scan chains, port budgets, modes and
-reset of that layout, since the ECO adds gates only and moves no cell, so
-it is a drop-in for release 1.3. Its LEF and Liberty under ``compact/``
-replace release 1.3's, and the top takes its timing from them.
+Releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1 are the layouts of releases 1.0,
+1.1, 1.2 and of the compact tile (run 021) with ECO 2, the fill order
+repair (block specification, section 15). Each keeps the outline, pins,
+pin order, supply, keep-out, scan chains, port budgets, modes and reset of
+its start layout, since the ECO adds gates and buffers and moves no cell,
+so each is a drop-in for the release it replaces. Their LEF and Liberty
+under ``lef/`` and ``lib/``, ``eco1/``, ``g1125/`` and ``compact/`` replace
+those releases' views, and the top takes its timing from them.
 
 At the ports the repair changes one behaviour. Two fill words in flight
 that fall in one bank are written in stream order, the older first, so of

@@ -1536,28 +1536,42 @@ point (DRT-1231) is rerouted with its net on a second try, as in ECO 1.
 15.3 Results
 ------------
 
-ECO 2 was run in run 022 on the compact tile's layout of run 021 and on
-release 1.0's layout, rebuilt from an empty build folder. The figures are
-given in the table below, from the flow's own reports (``report_stage``)
-and, for the compact tile, from sign-off.
+ECO 2 was run on the compact tile's layout of run 021 (run 022), and on
+release 1.0's layout, release 1.1's and the grade's, each rebuilt from
+its stages (run 023). The figures are given in the table below, from the
+flow's own reports (``report_stage`` at SS and FF) and from sign-off.
 
-==============================  ===================  ===================
-Figure                          Compact tile         Release 1.0
-==============================  ===================  ===================
-Decode gates on fill bit 0      43, 7 copied         46, 7 copied
-Decode gates on drain bit 0     21, 8 copied         19, 7 copied
-Cells added by the patch        52                   51
-Setup at SS after the route     +5.4 ps              -79.5 ps
-Hold at SS and FF               +8.0 ps, +5.7 ps     +13.2 ps, +4.6 ps
-Sign-off                        SIGNOFF PASS         not run
-==============================  ===================  ===================
+==============================  ===============  ===============  ===============  ===============
+Figure                          Release 1.0      Release 1.1      Grade            Compact tile
+==============================  ===============  ===============  ===============  ===============
+Decode gates on fill bit 0      46, 7 copied     46, 7 copied     44, 7 copied     43, 7 copied
+Decode gates on drain bit 0     19, 7 copied     19, 7 copied     21, 8 copied     21, 8 copied
+Cells added by the patch        51               51               52               52
+Setup at SS after the route     -79.5 ps         -81.4 ps         -52.5 ps         +5.4 ps
+Released cells resized          3                3                6                0
+Cells added by the repair       4                1                7                0
+Setup at SS, final              +12.0 ps         +1.4 ps          +5.9 ps          +5.4 ps
+Hold at SS and FF, final        +13.5, +4.9 ps   +13.1, +5.0 ps   +19.5, +5.2 ps   +8.0, +5.7 ps
+Sign-off                        SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+==============================  ===============  ===============  ===============  ===============
 
-On the compact tile the repair found nothing to do, and sign-off counted
-52 added cells, no cell moved, resized or removed, and 150 rerouted nets.
-On release 1.0's layout the fill writer's ``fill_low_valid`` arrives at
-587 ps at SS, later than on the compact tile, and bank 2's select tree has
-three buffer levels (288 ps), so the four gates of the flip after the
-valid put the fill select path 79.5 ps over. The repair reached +17.9 ps with six
-resizes, three of them of released cells, which the stage reverts, and
-then stopped on the legalization of its own new buffers, which the stage
-locked with the released cells. Release 1.0's ECO 2 is therefore not closed.
+The setup figures are the flow's at SS (941 ps, 888 ps for the grade);
+sign-off's equal them to 0.1 ps.
+
+On the compact tile the repair found nothing to do. On release 1.0's
+layout the fill writer's ``fill_low_valid`` arrives at 587 ps at SS,
+later than on the compact tile, and bank 2's select tree has three buffer
+levels (288 ps), so the four gates of the flip after the valid put the
+fill select path 79.5 ps over after the route. The repair fixed it with
+six resizes, three of them of released cells, each of which fit at its
+place (``fill_writer/_1884_``, ``request_xbar/place3763`` and
+``request_xbar/place3765``), and two slew and two hold buffers.
+On release 1.1's layout the same three cells were resized and one hold
+buffer added, and the final setup margin is 1.4 ps. On the grade's
+layout, at 888 ps, the path was 52.5 ps over; the repair resized six
+released cells in place (among them ``fill_writer/_1886_``, which drives
+``fill_low_valid``, and bank 2's data OR gate ``_0796_``), added six
+buffers and one cloned gate, and swapped the inputs of one gate. Its
+first try stopped in the setup repair's buffer removal move (RSZ-0074,
+no tree from the global routes of a select buffer's net); the repair now
+leaves buffer removal out, since a released buffer may not be removed.

@@ -47,3 +47,9 @@ run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 022_eco2,compact run 021 build folder (decode cone split; bit 0 flip from the address bits),3_repair_before,-18.1,-71.0,+5.7,0,,8642.0,65035
 022_eco2,compact run 021 build folder at 0652ce1 (bank compare from the entry registers),6_final signoff PASS (--record; own clock spread 122.2 ps over its 110 ps target),+5.4,0,+5.7,0,0,8644.4,65054
 022_eco2,clean clone at 0652ce1 with an empty build folder (release 1.0 stages then ECO 2),3_repair failed (DPL-0033 on the repair's own buffers; -79.5 ps before the repair),-79.5,-1756.1,+4.6,0,,8573.6,64541
+023_eco2_releases,run 022 release 1.0 build folder at c4e578e (repair keeps released resizes in place),6_final signoff PASS (--record and --release),+12.0,0,+4.9,0,0,8574.0,64545
+023_eco2_releases,grade rebuilt from a CI placement at cd697a7,6_final (release 1.2's figures repeated),+7.0,0,+5.2,0,0,8631.1,64918
+023_eco2_releases,grade ECO 2 with the repair stage of c4e578e,3_repair failed (RSZ-0074 in the setup repair's buffer removal; -52.5 ps before the repair),-52.5,-876.1,+5.2,0,,8637.2,64970
+023_eco2_releases,grade ECO 2 at 305eca3 (no buffer removal in the setup repair),6_final signoff PASS (--record; own register spread 100.0 ps over its 100 ps target),+5.9,0,+5.2,0,0,8637.7,64977
+023_eco2_releases,release 1.0 build folder: ECO 1 stages (scripts as in release 1.1),6_final (release 1.1's figures repeated),+43.4,0,+5.1,0,0,8607.1,64882
+023_eco2_releases,ECO 1 layout with ECO 2 at 305eca3,6_final signoff PASS (--record),+1.4,0,+5.0,0,0,8613.3,64934

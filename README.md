@@ -34,8 +34,10 @@ lanes). Placement has not changed since.
 
 ## Releases
 
-Five releases stand in this repository. The repository carries no tags,
-so each is named by its commit.
+Eight releases stand in this repository. The repository carries no tags,
+so each is named by its commit. Releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1 are
+ECO 2 on the layouts of releases 1.0, 1.1, 1.2 and of the compact tile,
+and replace them.
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
@@ -44,39 +46,45 @@ so each is named by its commit.
 | 1.2 | 38f7c79 | the 1.125 GHz grade: release 1.1's function rebuilt from the RTL at 888 ps in release 1.1's footprint (run 017) | **SIGNOFF PASS**, and with `--release` (run 017); signed off again in runs 019 and 020 |
 | 1.3 | abd476b with the `runs/signoff.csv` of the next commit | the compact tile: release 1.1's function rebuilt from the RTL at 941 ps in a 216.00 x 108.00 um core (runs 018 to 020) | **SIGNOFF PASS**, with `--record` and `--release` (run 020); own clock spread target missed by 2.0 ps, and a rebuild on the present machine gives another layout (run 021) |
 | 1.3.1 | 0416590 | the compact tile's layout of run 021 with ECO 2: fill halves of two beats in one bank written in stream order; shift-mode constraints that time the registers behind the clock gates (run 022) | **SIGNOFF PASS**, with `--record` and `--release` (run 022); own clock spread target missed (122.2 ps against 110 ps) |
+| 1.0.1 | 695fa61 | release 1.0's layout, rebuilt, with ECO 2 (run 023) | **SIGNOFF PASS**, with `--record` and `--release` (run 023) |
+| 1.1.1 | ba9197d | release 1.1's layout, rebuilt, with ECO 2 (run 023) | **SIGNOFF PASS**, with `--record` and `--release` (run 023) |
+| 1.2.1 | 4367d41 | the 1.125 GHz grade's layout, rebuilt, with ECO 2 (run 023) | **SIGNOFF PASS**, with `--record` and `--release` (run 023); own clock spread target missed by under 0.05 ps (100.0 ps against 100 ps) |
 
 Releases 1.0 to 1.3 lose a fill word when the two halves of the fill
-writer ask one bank while a loop runs (ECO 2 below), and release 1.3.1
-repairs it. ECO 2 on release 1.0's layout was built in run 022 but missed
-setup after its route and stopped in its repair stage, and ECO 2 on
-release 1.1's layout and on the 1.125 GHz grade was not built yet, so
-releases 1.0 to 1.2 still carry the fault (`tb/pending`).
+writer ask one bank while a loop runs, and their shift-mode SDC leaves the
+registers behind the clock gates out of the project's own checks (ECO 2
+below). Releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1 repair both, and replace them.
 
-`make compact-signoff` builds release 1.3.1: the compact tile's stages, ECO
-2 on its final database, the views, the sign-off command with
-`signoff/procyon_tile_compact.toml`, and the project's own final checks on
-the ECO's layout. `make signoff` builds release 1.0's stages from the
-frozen RTL and ECO 2 on release 1.0's final database in the same way, and
-signs the result off with `signoff/procyon_tile.toml`; that layout is not
-closed yet. `make eco1-signoff` builds release 1.0's
-stages, ECO 1 on its final database and ECO 2 on ECO 1's, and signs the
-result off with `signoff/procyon_tile_eco1.toml`. Each ECO's changes to the
-RTL, model, testbench and vectors are patches in `eco/eco1/` and `eco/eco2/`,
-applied by make to copies in `build/eco1/src/` and `build/eco2/src/`
-(`doc/specification.rst` sections 12 and 15), so release 1.0's RTL, scripts
-and stage constraints stay as frozen. `make g1125-signoff` builds release
-1.2 as before: release 1.1's patched sources copied to `build/g1125/src/`,
-synthesis at 888 ps, release 1.0's outline and floorplan stages, its own
-clock tree, release 1.0's routing and ECO stages, the grade's views, the
-sign-off command with `signoff/procyon_tile_1125.toml`, and the grade's own
-final checks (`doc/specification.rst` section 13). The compact tile's own
-stages are those of release 1.3: release 1.1's patched sources copied to
-`build/compact/src/`, synthesis at 941 ps with release 1.0's constraints,
-the compact outline and floorplan, the compact tile's own clock tree
-script, global route, ECO and clean-up stages (`doc/specification.rst`
-section 14).
+Each configuration is built and signed off by one make target, which runs
+its stages, ECO 2 on its final database (block specification section 15),
+its views, the sign-off command and the project's own final checks on the
+ECO's layout:
 
-### ECO 2: release 1.3.1
+- `make signoff` builds release 1.0.1: release 1.0's stages from the
+  frozen RTL, then ECO 2, signed off with `signoff/procyon_tile.toml`.
+- `make eco1-signoff` builds release 1.1.1: release 1.0's stages, ECO 1 on
+  release 1.0's final database, then ECO 2 on ECO 1's, signed off with
+  `signoff/procyon_tile_eco1.toml`.
+- `make g1125-signoff` builds release 1.2.1: release 1.1's patched sources
+  copied to `build/g1125/src/`, synthesis at 888 ps, release 1.0's outline
+  and floorplan stages, the grade's own clock tree, release 1.0's routing
+  and ECO stages (`doc/specification.rst` section 13), then ECO 2, signed
+  off with `signoff/procyon_tile_1125.toml`.
+- `make compact-signoff` builds release 1.3.1: release 1.1's patched
+  sources copied to `build/compact/src/`, synthesis at 941 ps with release
+  1.0's constraints, the compact outline and floorplan, the compact tile's
+  own clock tree script, global route, ECO and clean-up stages
+  (`doc/specification.rst` section 14), then ECO 2, signed off with
+  `signoff/procyon_tile_compact.toml`.
+
+Each ECO's changes to the RTL, model, testbench and vectors are patches in
+`eco/eco1/` and `eco/eco2/`, applied by make to copies in
+`build/eco1/src/` and `build/eco2/src/` (`doc/specification.rst` sections
+12 and 15), so release 1.0's RTL, scripts and stage constraints stay as
+frozen. Each sign-off configuration judges the ECO 2 copy of its line's
+sources, so the bench, coverage and mutants run on the repaired RTL.
+
+### ECO 2: releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1
 
 ECO 2 repairs two faults that every earlier release carries. In the
 request crossbar, the fill writer's two halves could ask one bank for
@@ -98,46 +106,78 @@ released RTL of both lines at its first pair, cycle 4,033, and passes on
 the repaired RTL, RTL and netlists alike under sign-off. The netlist edit
 keeps the bank requests on their released gates and gives only the row and
 data selects a qualified bank bit, with the bank compare taken from the
-fill writer's entry registers, so the request paths keep their timing. Sign-off's `equiv` proved the edited compact layout, and release
-1.0's patched database before its route, equal to their line's patched
+fill writer's entry registers, so the request paths keep their timing.
+Sign-off's `equiv` proves each edited layout equal to its line's patched
 RTL, and found 588 registers of the unedited compact layout different.
+The repair stage may resize a released cell only where the larger cell
+fits at its place: three did on releases 1.0.1 and 1.1.1 and six on
+release 1.2.1, and no released cell moved.
 
-Release 1.3.1's figures, from run 022, are given below beside those of
-its start layout (run 021) and of release 1.3 (run 020). Timing is
-sign-off's. The `shift` figures of run 022 are with the repaired SDC, whose
-worst setup path now runs from `scan_en` to a clock gate's test enable.
+The four ECO 2 layouts, each signed off with `--record` (runs 022 and
+023). Timing is sign-off's; the `shift` figures are with the repaired SDC,
+whose worst setup path runs from `scan_en` to a clock gate's test enable.
 
-| Target (block implementation specification) | Release 1.3.1 (run 022) | Run 021, before ECO 2 | Release 1.3 (run 020) | Source |
-|---|---|---|---|---|
-| Setup in `func` (941 ps) at SS, TT, FF | +5.4, +189.4, +255.8 ps | +5.7, +190.5, +256.2 ps | +8.0, +186.3, +251.9 ps | sign-off `slack` |
-| Setup in `shift` (4 ns) at SS, TT, FF | +1,326.7, +1,573.1, +1,707.0 ps | +1,899.1 ps at SS | +1,895.9, +2,020.3, +2,085.9 ps | sign-off `slack` |
-| Hold in both modes at SS, TT, FF | +8.0, +8.8, +5.7 ps | +8.0, +8.8, +6.4 ps | +8.3, +9.3, +5.0 ps | sign-off `slack` |
-| Clock pins' slew at TT, port register skew at SS | 33.8 ps, 21.2 ps | 33.8 ps, 21.2 ps | 34.1 ps | sign-off `clocks` |
-| IR drop at most 3% per rail | VDD 2.23%, VSS 2.36% | 2.23%, 2.36% | 2.23%, 2.36% | sign-off `ir` |
-| Routing, DRC, LVS | no open, short or router marker; deck clean on its drawn windows; LVS 7 of 7 | same | same | sign-off `routing`, `drc`, `lvs` |
-| Frozen start layout | 52 cells added, none moved, resized or removed; 150 nets rerouted (goals at most 90 and 300) | \- | \- | sign-off `frozen`, `goals` |
-| Equivalence | final netlist equal to ECO 2's synthesized RTL and to its RTL, register by register | \- | \- | sign-off `equiv`, `rtl` |
-| Bench, gate level, coverage, mutants | 15 of 15 runs with ECO 2's step, on the RTL and both netlists; 99.7% lines, 98.7% branches; 29/30 and 20/20 | \- | 15 of 15 without the step | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Clock tree at SS: latest register at most 330 ps, spread at most 110 ps | 328.5 ps, **122.2 ps** (206.4 to 328.5 ps) | 328.9 ps, 123.0 ps | 317.7 ps, 112.0 ps | own `make compact-final-checks` |
-| Cells, power at TT | 65,054 cells; 101.8 mW | 65,002; 101.8 mW | 65,010; 101.8 mW | own final checks, sign-off `power` |
+| Figure | 1.0.1 (run 023) | 1.1.1 (run 023) | 1.2.1 (run 023) | 1.3.1 (run 022) | Source |
+|---|---|---|---|---|---|
+| Start layout, its setup at SS | release 1.0 rebuilt, +47.5 ps | release 1.1 rebuilt, +43.4 ps | release 1.2 rebuilt, +7.0 ps | run 021, +5.7 ps | flow `6_final` report |
+| Period | 941 ps | 941 ps | 888 ps | 941 ps | constraints |
+| Setup in `func` at SS, TT, FF | +12.0, +191.1, +252.5 ps | +1.4, +190.3, +251.7 ps | +5.9, +144.8, +197.4 ps | +5.4, +189.4, +255.8 ps | sign-off `slack` |
+| Setup in `shift` (4 ns) at SS | +1,399.6 ps | +1,396.7 ps | +1,398.9 ps | +1,326.7 ps | sign-off `slack` |
+| Hold in both modes at SS, TT, FF | +13.5, +9.5, +4.9 ps | +13.1, +9.3, +5.0 ps | +19.5, +11.8, +5.2 ps | +8.0, +8.8, +5.7 ps | sign-off `slack` |
+| Cells added, resized, moved; nets rerouted (goals at most 90 added, 300 rerouted) | 55, 3, 0; 166 | from release 1.0's layout, with ECO 1: 463, 3, 0 and 19 removed; 973 (goals 500 and 1,500) | 59, 6, 0; 180 | 52, 0, 0; 150 | sign-off `frozen`, `goals` |
+| Clock pins' slew at TT, port register skew at SS | 36.7 ps, 13.5 ps | 56.3 ps, 13.5 ps | 45.1 ps, 25.9 ps | 33.8 ps, 21.2 ps | sign-off `clocks` |
+| IR drop, worst rail (at most 3%) | 2.31% | 2.31% | 2.45% | 2.36% | sign-off `ir` |
+| Placed cells, power at TT | 64,545; 101.5 mW | 64,934; 101.6 mW | 64,977; 107.5 mW | 65,054; 101.8 mW | sign-off `placement`, `power` |
+| Routing, DRC, LVS, equivalence | clean; LVS 7 of 7; `equiv` and `rtl` pass | clean; LVS 7 of 7; `equiv` and `rtl` pass | clean; LVS 7 of 7; `equiv` and `rtl` pass | clean; LVS 7 of 7; `equiv` and `rtl` pass | sign-off |
+| Bench, coverage, mutants on the ECO 2 RTL | pass; 99.7% lines, 98.7% branches; 29/30 and 20/20 | pass; 99.7% lines, 98.7% branches; 29/30 and 20/20 | pass; 99.7% lines, 98.7% branches; 29/30 and 20/20 | pass; 99.7% lines, 98.7% branches; 29/30 and 20/20 | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Own final checks | pass | pass | pass but the register spread at SS, **100.0 ps** against at most 100 ps (99.7 ps on release 1.2) | pass but the register spread at SS, **122.2 ps** against at most 110 ps | own `make final-checks`, `eco1-final-checks`, `g1125-final-checks`, `compact-final-checks` |
+| Sign-off | **SIGNOFF PASS**, 31 passed, with `--record` and `--release` | **SIGNOFF PASS**, 30 passed, with `--record` and `--release` | **SIGNOFF PASS**, 30 passed, with `--record` and `--release` | **SIGNOFF PASS**, 30 passed, with `--record` and `--release` | `signoff run` |
 
-`make compact-signoff THREADS=6 SIGNOFF_FLAGS=--record` ended in **SIGNOFF
-PASS** with 30 checks passed, and the own final checks passed but the
-clock spread. `signoff run signoff/procyon_tile_compact.toml --release`
-then ended in **SIGNOFF PASS** with 31 checks passed, `record` (16 of 16
-figures) among them. Both ran in the clone of run 022, whose compact build
-folder was copied from run 021's and whose ECO stages ran at 0652ce1;
-commit 0416590 holds that tree with the views and the `runs/signoff.csv` of
-the `--record` run, and the commits after it change documents only.
 
-On release 1.0's layout, rebuilt here, ECO 2 read -79.5 ps of setup at SS
-after its route, on a fill select path where the fill writer's valid
-arrives at 587 ps and the select tree has three buffer levels, and its
-repair stage stopped on the legalization of its own buffers
-(`doc/specification.rst` section 15.3). Release 1.1 with ECO 2 (ECO 1,
-then ECO 2, `make eco1-signoff`) and the 1.125 GHz grade with ECO 2 are not
-built yet. Releases 1.0 to 1.2 therefore still carry the fault
-(`tb/pending`).
+Each start layout was rebuilt here and read its release's figures before
+the ECO: release 1.0's and release 1.1's stages in one build folder at
+run 014's and run 015's figures, the grade's at run 017's (setup +7.0 ps,
+hold +19.0 and +5.2 ps, 64,918 cells), and the compact tile's at run
+021's. On releases 1.0, 1.1 and 1.2 the edit put the fill select path of
+bank 2 over after the route (-79.5, -81.4 and -52.5 ps at SS), since the
+fill writer's valid arrives later there than on the compact tile, and the
+repair closed it by resizing three to six released cells in place and
+adding a few buffers (`doc/specification.rst` section 15.3,
+`runs/023_eco2_releases.rst`).
+
+How each release was run and signed off:
+
+- 1.3.1: `make compact-signoff THREADS=6 SIGNOFF_FLAGS=--record`, then
+  `signoff run signoff/procyon_tile_compact.toml --release` (31 passed,
+  `record` 16 of 16), in the clone of run 022 with its ECO stages at
+  0652ce1; commit 0416590 holds that tree with its views and
+  `runs/signoff.csv` (run 022). The repair stage changed after it (below);
+  rerun at ba9197d on run 022's routed database, it again repaired nothing
+  and wrote a byte-identical database (run 023), so the later stages and
+  the layout are unchanged.
+- 1.0.1: `make views-update`, then `make signoff THREADS=6
+  SIGNOFF_FLAGS=--record`, in run 022's release 1.0 build folder with the
+  repair stage of c4e578e; commit 695fa61 holds its views and figures.
+  `signoff run signoff/procyon_tile.toml --release` then gave **SIGNOFF
+  PASS**, 32 passed, `record` 16 of 16.
+- 1.1.1: `make eco1` (ECO 1 on release 1.0's final layout, rebuilt to
+  run 015's figures) in the same build folder, then `make
+  eco1-views-update` and `make eco1-signoff THREADS=6
+  SIGNOFF_FLAGS=--record`, with the repair stage of 305eca3; commit
+  ba9197d holds its views and figures. `signoff run
+  signoff/procyon_tile_eco1.toml --release` then gave **SIGNOFF PASS**, 31
+  passed, `record` 16 of 16.
+- 1.2.1: `make g1125` from the placement of a CI build of 5551568 (its
+  inputs unchanged), then `make g1125-views-update` and `make
+  g1125-signoff THREADS=6 SIGNOFF_FLAGS=--record`, with the repair stage
+  of 305eca3; commit 4367d41 holds its views and figures. `signoff run
+  signoff/procyon_tile_1125.toml --release` then gave **SIGNOFF PASS**, 31
+  passed, `record` 16 of 16.
+
+The repair stage of 305eca3 leaves buffer removal out of the setup repair
+(the grade's first repair stopped on RSZ-0074 in that move). Release
+1.0.1's repair ran before that change and removed no buffer; it was not
+rebuilt with the new stage.
 
 ### Release 1.3
 
@@ -256,8 +296,10 @@ run 017, are given beside release 1.1's (run 015, at 941 ps).
 
 ![The 1.125 GHz grade](doc/images/procyon_tile_1125.png)
 
-The grade's layout (run 017, `make g1125-image`), drawn as the overview
-above: the same macros and pins, with the grade's own placement and routing.
+The grade's layout (run 017, `make g1125-image` at that commit), drawn as
+the overview above: the same macros and pins, with the grade's own
+placement and routing. `make g1125-image` now draws release 1.2.1's layout,
+which adds ECO 2's 59 cells; the picture was not redrawn.
 
 ### Release 1.1
 
@@ -350,8 +392,7 @@ derivation is in `doc/specification.rst`, section 7.1.
 database of ECO 2 on release 1.0's layout into `build/views/`: the GDS, a LEF abstract, Liberty timing
 models at SS, TT and FF, the netlist, the SPEF and a standalone SDC for
 each mode. The LEF (`lef/procyon_tile.lef`) and the Liberty files
-(`lib/procyon_tile_{SS,TT,FF}.lib`) of release 1.0 stay committed until
-that layout is closed; `make views
+(`lib/procyon_tile_{SS,TT,FF}.lib`) are release 1.0.1's; `make views
 views-update` renews them, and sign-off's `rebuilt` check holds them equal
 to a fresh build. `make model-check` times the ports through the models
 against flat timing at SS and FF. `doc/integration.rst` says how to place,
@@ -425,16 +466,26 @@ clock gates, with the stage, hand-off SDC and model checks held to no
 unconstrained endpoint in `shift`, each seen to fail with the old SDC; the
 review rows F1 and F2.
 
-Open (`tb/pending`, runs 020 to 022): ECO 2 on release 1.1's layout is
-scripted but not built, and the 1.125 GHz grade has none yet, so releases
-1.1 and 1.2 still lose the fill word. The compact tile's register spread at
-SS misses the 110 ps target of the specification: 112.0 ps on release 1.3
-and 122.2 ps on release 1.3.1, which carries run 021's tree, whose
-operand network leaves below one second-level net reach their leaf buffers
-at up to 97 ps of slew at SS. The routed clock ECO splits only leaves, not
-such inner nets. Release 1.3's own layout (run 020) is not reproduced by a
-build on the present machine, whose global route differs with the same
-inputs.
+Closed in releases 1.0.1, 1.1.1 and 1.2.1 (ECO 2 on the other
+layouts, run 023): the repair stage that resizes released cells only in
+place and legalizes its own buffers around the locked released cells,
+with buffer removal left out; ECO 2 on release 1.0's layout, on release 1.1's, and on
+the grade's, each signed off with `--record`; the grade's sign-off on its
+ECO 2 layout, with `[frozen]` from its own layout and an own check that
+its pins and outline equal release 1.0's pin stage, seen to reject the
+damaged pin copy; the views of each under `lef/` and `lib/`, `eco1/` and
+`g1125/`.
+
+Open (`tb/pending`, runs 020 to 023): the grade's register spread at SS
+on release 1.2.1 is 100.0 ps against its 100 ps target, over by less than
+0.05 ps (99.7 ps on release 1.2); ECO 2 adds no clock cell there. The
+compact tile's register spread at SS misses the 110 ps target of the
+specification: 112.0 ps on release 1.3 and 122.2 ps on release 1.3.1,
+which carries run 021's tree, whose operand network leaves below one
+second-level net reach their leaf buffers at up to 97 ps of slew at SS.
+The routed clock ECO splits only leaves, not such inner nets. Release
+1.3's own layout (run 020) is not reproduced by a build on the present
+machine, whose global route differs with the same inputs.
 
 Open, and weaknesses found along the way:
 
@@ -449,8 +500,10 @@ Open, and weaknesses found along the way:
   020's with the same inputs (574,900 against 574,912 um). Two builds
   here repeat each other exactly. Release 1.0's stages, rebuilt here from
   an empty folder in run 022, ended with run 014's figures (setup +47.5 ps
-  at SS, hold +5.0 ps at FF, 64,490 cells). Whether release 1.2 repeats
-  here was not checked.
+  at SS, hold +5.0 ps at FF, 64,490 cells), and so did release 1.1's ECO 1
+  stages (run 015's) and the grade's stages (run 017's: setup +7.0 ps,
+  hold +19.0 and +5.2 ps, 64,918 cells) in run 023. The grade's build
+  began from a CI build folder's placement, not from an empty folder.
 - The compact tile's operand network gate stays about 20 ps after the
   free-running mean on the routed tree (291.7 against 271.8 ps): moving it
   one level up its feed overshoots by 30 ps, and the gate loop keeps no
@@ -463,6 +516,18 @@ Open, and weaknesses found along the way:
   `tb/`, `model/` and `tests/` but `tb/pending`, so a change of a test
   script reruns the synthesis of ECO 1's sources, the grade and the compact
   tile. In run 022 it gave byte-identical netlists, and no later stage ran.
+- Release 1.0.1 was built with the repair stage of c4e578e, which still
+  allowed buffer removal in the setup repair (it removed none), and was not
+  rebuilt with the stage of 305eca3.
+- ECO 2's repair resizes released cells where the larger cell fits in
+  place (3 on release 1.0.1 and on release 1.1.1, 6 on release 1.2.1).
+  Sign-off's `frozen` counts them as resized and none as moved; an
+  integrator who compares cell masters with the released layout finds
+  them.
+- Two detailed routes of the full tile at once, each about 22 to 24 GB,
+  leave the 47 GB machine no room for a sign-off run beside them: in run
+  023 the kernel stopped a `--release` run and then ECO 2's repair route
+  on release 1.1's layout, which were run again.
 - ECO 2's edit finds the crossbar's outputs by their net names
   (`bank_fill_row`, `bank_fill_data`, `bank_drain_row`, `bank_drain_high`,
   `bank_request` and the grants) and stops where a decode consumer reaches
@@ -495,7 +560,8 @@ Open, and weaknesses found along the way:
 - The grade's first ECO stage stopped twice on a pin without an access
   point (DRT-1231) before it routed clean, which cost two 25-minute tries.
   The first of these ran before the retry was in the stage, and its net was
-  entered into the access file by hand (run 017).
+  entered into the access file by hand (run 017). In run 023 it again took
+  three tries, each with a new net, and ECO 1's first route took two.
 
 - Hold at FF is the thinnest margin (+5.0 ps in release 1.0, +5.1 in
   release 1.1). The ECO stages repair to 5 ps on extracted parasitics.
@@ -579,7 +645,7 @@ targets:
 | `make final-checks` | the own final checks alone: SLVT share, utilization, clock insertion and skew, floorplan and chain ends, scan flush, model check in both modes, LEF and SDC checks, each with its rejected copy |
 | `make eco1-src`, `make eco1-model-test`, `make eco1-cases`, `make eco1-lock-bench` | release 1.1's patched sources in `build/eco1/src/`, its model tests, its vectors regenerated and compared, and its bench under sign-off (in CI) |
 | `make eco1` | ECO 1 on release 1.0's final database, each stage saved in `build/eco1/`, to `build/eco1/final/6_final.gds` |
-| `make eco1-views`, `make eco1-views-update` | release 1.1's views in `build/eco1/views/`, and their LEF and Liberty copied to `eco1/lef/` and `eco1/lib/` |
+| `make eco1-views`, `make eco1-views-update` | release 1.1.1's views (ECO 2 on ECO 1's layout) in `build/eco1/views/`, and their LEF and Liberty copied to `eco1/lef/` and `eco1/lib/` |
 | `make eco1-signoff` | release 1.0's stages, ECO 1 and ECO 2, the views, `signoff` with `signoff/procyon_tile_eco1.toml` and the own final checks on the ECO's layout (about 80 min after release 1.0's stages in run 015; outside CI) |
 | `make eco1-image` | the picture of the ECO's changed cells and wires |
 | `make eco2-src`, `make eco2-model-test`, `make eco2-cases` | ECO 2's patched sources of every configuration in `build/eco2/src/`, its model tests and its vectors regenerated and compared on both lines (in CI) |
@@ -587,9 +653,9 @@ targets:
 | `make g1125-src`, `make g1125-design-check`, `make g1125-lock-bench` | the grade's sources in `build/g1125/src/`, its generated `design.json` against the locked one, its bench under sign-off at 888 ps (in CI) |
 | `make g1125-place`, `make g1125-early`, `make g1125-floorplan-check` | the grade through placement in `build/g1125/flow/`, early sign-off and the fixed-outline floorplan check (in CI) |
 | `make g1125` | the grade's stages to `build/g1125/final/6_final.gds`; `g1125-cts`, `g1125-groute`, `g1125-route`, `g1125-eco` stop earlier |
-| `make g1125-views`, `make g1125-views-update` | the grade's views in `build/g1125/views/` at 888 ps, and their LEF and Liberty copied to `g1125/lef/` and `g1125/lib/` |
-| `make g1125-signoff` | the grade's stages, views, `signoff` with `signoff/procyon_tile_1125.toml` and the grade's own final checks (`make g1125-final-checks`); outside CI |
-| `make g1125-image` | the grade's layout picture |
+| `make g1125-views`, `make g1125-views-update` | release 1.2.1's views (ECO 2 on the grade's layout) in `build/g1125/views/` at 888 ps, and their LEF and Liberty copied to `g1125/lef/` and `g1125/lib/` |
+| `make g1125-signoff` | the grade's stages and ECO 2 (release 1.2.1), views, `signoff` with `signoff/procyon_tile_1125.toml` and the grade's own final checks (`make g1125-final-checks`, with the pin check against release 1.0's pin stage); outside CI |
+| `make g1125-image` | the grade's layout picture, from ECO 2's layout |
 | `make compact-src`, `make compact-design-check`, `make compact-design-rejects` | the compact tile's sources in `build/compact/src/` and its generated `design.json` against the locked one, with the damaged generator that must fail (in CI) |
 | `make compact-place`, `make compact-early`, `make compact-floorplan-check` | the compact tile through placement in `build/compact/flow/`, early sign-off and the fixed-outline floorplan check with its three rejects (in CI) |
 | `make compact-trial`, `make compact-trial-maps` | the trial global route before the tree, and the density and congestion pictures of run 018 |
