@@ -579,12 +579,13 @@ Test patterns must be generated from release 1.1's netlist.
 10.3 Views
 ----------
 
-``make eco1-views`` builds the views of release 1.1 from the ECO's final
-database into ``build/eco1/views/``, with the same scripts and checks as
-release 1.0's. The LEF and Liberty of release 1.1 are committed under
-``eco1/lef/`` and ``eco1/lib/`` and named only by the ECO's sign-off
-configuration, so that ``lef/`` and ``lib/`` keep release 1.0's views and
-each release's ``rebuilt`` check finds exactly its own.
+``make eco1-views`` builds the views of this line from its final
+database, now that of ECO 2 on ECO 1's layout (release 1.1.1, section 13),
+into ``build/eco1/views/``, with the same scripts and checks as release
+1.0's. Its LEF and Liberty are committed under ``eco1/lef/`` and
+``eco1/lib/`` and named only by the line's sign-off configuration, so that
+``lef/`` and ``lib/`` keep release 1.0.1's views and each release's
+``rebuilt`` check finds exactly its own.
 
 10.4 Figures
 ------------
@@ -627,7 +628,8 @@ with the grade's own views.
 11.1 Views
 ----------
 
-``make g1125-views`` builds the grade's views from its final database into
+``make g1125-views`` builds the grade's views from its final database, now
+that of ECO 2 on the grade's layout (release 1.2.1, section 13), into
 ``build/g1125/views/``, with release 1.0's scripts, the grade's ``func``
 SDC and a period of 888 ps (section 7). The LEF and Liberty are committed
 under ``g1125/lef/`` and ``g1125/lib/`` and named only by the grade's
@@ -809,7 +811,8 @@ North pins                 Dir  Count  West        East        Pitch
 ``make compact-views`` builds the compact tile's views from its final
 database into ``build/compact/views/``, with release 1.0's scripts and
 checks (section 7). The LEF and the Liberty models at SS, TT and FF are
-committed under ``compact/lef/`` and ``compact/lib/`` (run 020), named
+committed under ``compact/lef/`` and ``compact/lib/`` (release 1.3.1, run
+022, from ECO 2's final database), named
 only by the compact tile's sign-off configuration, so that each release's
 ``rebuilt`` check finds exactly its own. They are the compact tile's own views. The
 abstract has the compact outline, pin positions and straps, and the models

@@ -229,6 +229,17 @@ release 1.3.1's later stages and layout are what the present scripts
 build. Its log differs from run 022's only in the move sequence, which no
 longer lists ``UnbufferMove``.
 
+Release 1.0.1 with the present repair stage
+--------------------------------------------
+
+Release 1.0.1's repair stage ran at c4e578e, before buffer removal was
+left out. The stage of 305eca3 was rerun with 4 threads on a copy of
+release 1.0.1's routed ECO database (``2_route``) in a scratch folder. Its
+repair made the same moves, its detailed route went through the same
+violation counts, and it wrote a database byte-identical to release
+1.0.1's ``3_repair`` (sha256 d1dc49f0...), so ``make signoff`` at the
+present commit builds release 1.0.1's layout.
+
 Release runs
 ------------
 
@@ -253,7 +264,6 @@ memory beside two detailed routes, and was run again.
 What was not run
 ----------------
 
-- Release 1.0.1 was built with the repair stage of c4e578e. @@BASE_RECHECK@@
 - The grade's picture (``doc/images/procyon_tile_1125.png``) was not
   redrawn from release 1.2.1's layout.
 - No stage of this run started from an empty build folder: release 1.0's

@@ -176,8 +176,9 @@ How each release was run and signed off:
 
 The repair stage of 305eca3 leaves buffer removal out of the setup repair
 (the grade's first repair stopped on RSZ-0074 in that move). Release
-1.0.1's repair ran before that change and removed no buffer; it was not
-rebuilt with the new stage.
+1.0.1's repair ran before that change and removed no buffer; the stage of
+305eca3, rerun on a copy of its routed database with 4 threads as before,
+wrote a byte-identical database (run 023).
 
 ### Release 1.3
 
@@ -516,9 +517,6 @@ Open, and weaknesses found along the way:
   `tb/`, `model/` and `tests/` but `tb/pending`, so a change of a test
   script reruns the synthesis of ECO 1's sources, the grade and the compact
   tile. In run 022 it gave byte-identical netlists, and no later stage ran.
-- Release 1.0.1 was built with the repair stage of c4e578e, which still
-  allowed buffer removal in the setup repair (it removed none), and was not
-  rebuilt with the stage of 305eca3.
 - ECO 2's repair resizes released cells where the larger cell fits in
   place (3 on release 1.0.1 and on release 1.1.1, 6 on release 1.2.1).
   Sign-off's `frozen` counts them as resized and none as moved; an
@@ -626,11 +624,11 @@ checks (the grade's and the compact tile's with their fixed outlines, each
 with its rejected copies). The compact tile's bench is left out of CI: its
 run list is the locked one of release 1.1, on a copy of release 1.1's
 patched sources at release 1.1's period, which `make eco1-lock-bench`
-already runs in CI. On this machine `.ci/run` took 23 min 41 s from a clean
-clone with an empty HOME at 5551568, beside the release sign-off run of
-run 022 (22 min 19 s at 3c8668d in run 020; two flows took 14 min 46 s
-unloaded in run 017). Other
-targets:
+already runs in CI. On this machine `.ci/run` took 17 min 4 s from a clean
+clone with an empty HOME at 305eca3, beside sign-off runs of run 023
+(23 min 41 s at 5551568 in run 022; two flows took 14 min 46 s unloaded
+in run 017). The commits after 305eca3 add views, sign-off figures and
+documents only. Other targets:
 
 | Target | What it does |
 |---|---|
